@@ -110,10 +110,30 @@ ci:
 	$(MAKE) four-state-selftest
 
 ci-function:
-	$(SIGNOFF) run signoff/bcfe.toml -j $(CI_FUNCTION_THREADS) --only lock,design,bench,mutants --out build/signoff-ci-function
+	$(SIGNOFF) run signoff/bcfe.toml -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
 
 ci-flow:
 	$(MAKE) place
+
+# Whole sign-off: every stage to the GDS and the hand-off views, the sign-off command, and our
+# own checks on the final database and netlist. The own checks run whatever the verdict, and the
+# target fails if the command or any of them fails.
+FINAL_DB = $(BUILD)/9_final.odb
+.PHONY: signoff final-checks
+signoff:
+	$(MAKE) handoff
+	status=0; $(SIGNOFF) run signoff/bcfe.toml -j $(THREADS) || status=$$?; \
+	  $(MAKE) final-checks || status=1; exit $$status
+
+final-checks: $(FINAL_DB)
+	$(ODB_PYTHON) scripts/check_floorplan.py $(FINAL_DB)
+	$(MAKE) check-floorplan-selftest
+	$(ODB_PYTHON) scripts/check_scan.py $(FINAL_DB) --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC)
+	! $(ODB_PYTHON) scripts/check_scan.py $(FINAL_DB) --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) --drop-lockup
+	time $(PYTHON) scripts/scan_shift_sim.py $(FINAL_DB) --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) --work $(SCAN_SIM)-final
+	! $(PYTHON) scripts/scan_shift_sim.py $(FINAL_DB) --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) --work $(SCAN_SIM)-final-selftest --swap 0
+	$(MAKE) four-state four-state-selftest FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(FOUR_STATE)/9_final.v"
+	$(MAKE) check-targets check-targets-selftest TARGETS_DB=$(FINAL_DB) TARGETS_LOG="$(LOGS)/6_cts.log"
 
 clean:
 	rm -rf $(BUILD)

@@ -11,7 +11,7 @@ foreach macro $::env(MACROS) {
 }
 read_db $::env(CTS_INPUT)
 
-set sdc flow/sdc/func.sdc
+set sdc flow/sdc/flow.sdc
 read_sdc $sdc
 set_layer_resistance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -182,6 +182,10 @@ set latencies [::clock_arrival::latencies]
 foreach clock {core_clk axi_clk jtag_tck} {
     puts [format "%s mean register latency %.3f ns" $clock [mean_latency $latencies $clock]]
 }
+
+# Slew, capacitance and fanout on the data nets around the built tree, ahead of timing repair
+repair_design
+estimate_parasitics -placement
 
 # Timing repair at both corners
 set area_before [rsz::design_area]

@@ -149,6 +149,16 @@ for x0, x1 in gaps:
         blockage = odb.dbBlockage_create(block, *(int(round(v * to_dbu)) for v in (x0, y0, x1, y1)))
         blockage.setSoft()
 
+# Hard blockages over the pin channels between the inner and outer rows. Metal2 and Metal4 are
+# blocked over the inner row, so a cell in a channel reaches the band only through the column gaps.
+# The placer does not know that and parked logic there whose nets then ran over the inner row
+# (2,346 tracks of vertical overflow over the north pore-model column, all in cells of zero capacity).
+# The channels carry only the outer row's pin wiring to the gaps.
+channel_rows = [(south_outer + wide_height, south_inner), (north_inner + wide_height, north_outer)]
+for x in column_x:
+    for y0, y1 in channel_rows:
+        odb.dbBlockage_create(block, *(int(round(v * to_dbu)) for v in (x, y0, x + wide_width, y1)))
+
 for inst in sorted(macros, key=lambda inst: inst.getName()):
     box = inst.getBBox()
     print(f"{wrapper(inst):6} {inst.getOrient():3} ({um(box.xMin()):8.2f}, {um(box.yMin()):8.2f})")

@@ -1,7 +1,7 @@
 # Global placement around the fixed macros, timed in func
 source flow/setup.tcl
 load_stage $build/4_pdn.odb
-read_sdc flow/sdc/func.sdc
+read_sdc flow/sdc/flow.sdc
 set_layer_resistance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -2,7 +2,7 @@
 source flow/setup.tcl
 load_stage $build/6_cts.odb
 set ::clock_tree_built 1
-read_sdc flow/sdc/func.sdc
+read_sdc flow/sdc/flow.sdc
 set_propagated_clock [all_clocks]
 set_layer_resistance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -30,11 +30,14 @@ for bterm in signals:
         raise SystemExit(f"pins: {bterm.getName()} belongs to no interface")
     groups[edge].append((rank, bit_order(bterm.getName()), bterm))
 
-# Macro rows, found by query
+# Macro rows, found by query. The band lies between the rows of wide SRAMs; the event buffers
+# stand inside it at its east end and do not bound it.
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+widest = max(inst.getMaster().getWidth() for inst in macros)
+row_macros = [inst for inst in macros if inst.getMaster().getWidth() == widest]
 middle_y = (core.yMin() + core.yMax()) // 2
-south_tops = [inst.getBBox().yMax() for inst in macros if inst.getBBox().yMax() < middle_y]
-north_bottoms = [inst.getBBox().yMin() for inst in macros if inst.getBBox().yMin() > middle_y]
+south_tops = [inst.getBBox().yMax() for inst in row_macros if inst.getBBox().yMax() < middle_y]
+north_bottoms = [inst.getBBox().yMin() for inst in row_macros if inst.getBBox().yMin() > middle_y]
 band = (max(south_tops), min(north_bottoms))
 rows_east = max(inst.getBBox().xMax() for inst in macros)
 halo = int(round(float(os.environ["MACRO_HALO_UM"]) * to_dbu))

@@ -1,7 +1,7 @@
 # Electrical and setup repair, then legalization, timed at the slow corner in func
 source flow/setup.tcl
 load_stage $::env(PLACE_INPUT)
-read_sdc flow/sdc/func.sdc
+read_sdc flow/sdc/flow.sdc
 set_layer_resistance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -47,6 +47,13 @@ puts "Chained rebuffer cells: [llength $chained]"
 if {[llength $chained]} {
     remove_buffers {*}$chained
 }
+report_design_area
+
+# Slew, capacitance and fanout again. The setup passes unbuffer nets, and the buffer removal above
+# joins them: one run left a nor2_1 driving 357 loads with a 43 ns slew, and 3,377 pins over
+# Liberty's limits by the clock tree stage.
+estimate_parasitics -placement
+repair_design
 report_design_area
 
 detailed_placement

@@ -225,12 +225,13 @@ def main():
         enable = flop["inst"].findITerm("SCE")
         if enable.getNet() is None:
             enable.connect(scan_en)
-        elif enable.getNet().getName() != scan_en.getName():
-            fail(f"{flop['name']} has SCE on {enable.getNet().getName()}")
+        elif source_through_buffers(enable.getNet())[0] != "scan_en":
+            fail(f"{flop['name']} has SCE on {enable.getNet().getName()}, which scan_en does not drive")
+    # Timing-driven placement may already have buffered scan_en
     for inst in block.getInsts():
         if inst.getMaster().getName() == "sg13g2_slgcp_1":
             net = inst.findITerm("SCE").getNet()
-            if net is None or net.getName() != scan_en.getName():
+            if net is None or source_through_buffers(net)[0] != "scan_en":
                 fail(f"clock gate {inst.getName()} has its test enable off scan_en")
 
     # Chain count and balanced lengths

@@ -21,4 +21,6 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-23  000469f  global rte                        not run 2,316           2.049 mm2   cts-groute-after-rtl.rst
 2026-12-23  ff7f612  clock tree  -0.77    -20.41      -1.37                   2.067 mm2   cts-groute-after-rtl.rst
 2026-12-23  ff7f612  global rte                        -1.37   7,760           2.067 mm2   cts-groute-after-rtl.rst
+2026-12-23  ff7f612  clock tree  -1.11    -41.99      +0.018                  2.084 mm2   groute-channels.rst
+2026-12-23  ff7f612  global rte  -2.95    -1251.82    -0.79   0               2.084 mm2   groute-channels.rst
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

@@ -10,6 +10,8 @@ from openroad import Design, Tech
 
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_[12]$")
 LOCKUP = "sg13g2_dllrq_1"
+# Cells that repair and hold fixing put on a net without changing its value
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 FIRST_STAGE_NAME = re.compile(r"(^|\.)(meta|release_stage\[0\]|sync_stage\[0\])(\[\d+\])?\$")
 UNCLOCKED_PORTS = {"core_rst_n", "axi_rst_n", "jtag_trst_n"}
 GATES = {
@@ -20,6 +22,9 @@ GATES = {
     "sg13g2_nand2": lambda a, b: 1 ^ (a & b),
     "sg13g2_nor2": lambda a, b: 1 ^ (a | b),
     "sg13g2_buf": lambda a: a,
+    "sg13g2_dlygate4sd1": lambda a: a,
+    "sg13g2_dlygate4sd2": lambda a: a,
+    "sg13g2_dlygate4sd3": lambda a: a,
     "sg13g2_inv": lambda a: 1 ^ a,
 }
 
@@ -43,6 +48,32 @@ def driver_of(net):
     return None
 
 
+def through_buffers(net):
+    """The net that drives this one through buffers and delay cells only."""
+    while net is not None and not list(net.getBTerms()):
+        source = driver_of(net)
+        if source is None or not BUFFER.match(source.getInst().getMaster().getName()):
+            break
+        net = source.getInst().findITerm("A").getNet()
+    return net
+
+
+def buffered_loads(net):
+    """Input pins that a net reaches directly or through buffers and delay cells."""
+    found, pending = [], [net]
+    while pending:
+        for iterm in pending.pop().getITerms():
+            if iterm.getIoType() != "INPUT":
+                continue
+            if BUFFER.match(iterm.getInst().getMaster().getName()):
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is not None:
+                    pending.append(output)
+            else:
+                found.append(iterm)
+    return found
+
+
 def clock_of(iterm):
     """Root port and edge of a clock pin, through buffers, inverters and clock gates."""
     net, inverted = iterm.getNet(), False
@@ -57,7 +88,7 @@ def clock_of(iterm):
         if master.startswith("sg13g2_inv_"):
             inverted = not inverted
             net = inst.findITerm("A").getNet()
-        elif master.startswith("sg13g2_buf_"):
+        elif BUFFER.match(master):
             net = inst.findITerm("A").getNet()
         elif master == "sg13g2_slgcp_1":
             net = inst.findITerm("CLK").getNet()
@@ -80,7 +111,7 @@ def evaluate(net, values, memo):
     kind = inst.getMaster().getName().rsplit("_", 1)[0]
     if kind not in GATES:
         raise ValueError(f"{plain(inst.getName())} ({inst.getMaster().getName()}) is not a codec gate")
-    pins = ["A"] if kind in ("sg13g2_buf", "sg13g2_inv") else ["A", "B"]
+    pins = ["A"] if kind in ("sg13g2_buf", "sg13g2_inv") or kind.startswith("sg13g2_dlygate") else ["A", "B"]
     memo[name] = GATES[kind](*(evaluate(inst.findITerm(pin).getNet(), values, memo) for pin in pins))
     return memo[name]
 
@@ -139,7 +170,7 @@ def main():
     flops = {inst.getName(): inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
     scan_en = block.findBTerm("scan_en").getNet()
     for name, inst in sorted(flops.items()):
-        enable = inst.findITerm("SCE").getNet()
+        enable = through_buffers(inst.findITerm("SCE").getNet())
         if enable is None or enable.getName() != scan_en.getName():
             errors.append(f"{plain(name)} has its scan enable off scan_en")
 
@@ -147,7 +178,7 @@ def main():
         net = inst.findITerm("Q").getNet()
         if net is None:
             return []
-        return [iterm for iterm in net.getITerms()
+        return [iterm for iterm in buffered_loads(net)
                 if (iterm.getMTerm().getName() == "SCD" and iterm.getInst().getName() in flops)
                 or (iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName() == LOCKUP)]
 
@@ -155,6 +186,7 @@ def main():
     heads = []
     for name, inst in sorted(flops.items()):
         net = inst.findITerm("SCD").getNet()
+        net = through_buffers(net)
         source = driver_of(net) if net is not None else None
         if source is None:
             errors.append(f"{plain(name)} has no shift input")
@@ -223,7 +255,7 @@ def main():
                         errors.append(f"lockup {plain(latch.getName())} has RESET_B not tied high")
             previous, latch = inst, None
         tail = chain[-1]
-        data = tail.findITerm("D").getNet()
+        data = through_buffers(tail.findITerm("D").getNet())
         source = driver_of(data) if data is not None else None
         foreign = data is not None and any(plain(bterm.getName()) in UNCLOCKED_PORTS for bterm in data.getBTerms())
         if source is not None and source.getInst().getName() in flops:

@@ -1,0 +1,14 @@
+# Implementation constraints: the functional mode with scan_en left free
+# Sign-off holds scan_en at 0 in func and capture, and times it in shift at 25 MHz. The flow leaves
+# it free so that repair_design buffers its fanout of some 15,000 scan-enable pins, and so that the
+# shift paths from each flop's Q to the next one's scan input get hold repair on the built trees.
+# The port's shift budget (16 ns) does not fit the functional period, so here the scan-enable tree
+# gets the period less 2 ns, which is stricter than the 24 ns that shift leaves it.
+source flow/sdc/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core -max 2.0 [get_ports scan_en]
+# With scan_en free, the paths from scan_in through the spreader and from the chain tails through
+# the compactor to scan_out would be timed at the functional period against budgets of 16 ns that
+# belong to the 40 ns shift clock. They are left to shift.sdc, which times them at that rate.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
