@@ -1,5 +1,6 @@
 # Clock trees, SRAM clock lead, axi_clk balance and timing repair at both corners
 source flow/setup.tcl
+source flow/liberty.tcl
 
 # Slow and fast corners, SRAM views in both. The kit's fast SRAM view is characterized at -55 C.
 define_corners slow fast
@@ -7,7 +8,7 @@ read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $::env(MACROS) {
     read_liberty -corner slow [macro_liberty $macro]
-    read_liberty -corner fast [kit_view $macro lib _fast_1p32V_m55C.lib]
+    read_liberty -corner fast [corrected_liberty $macro _fast_1p32V_m55C.lib]
 }
 read_db $::env(CTS_INPUT)
 

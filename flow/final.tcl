@@ -3,6 +3,7 @@
 # corner and each mode gets a session of its own, because a second corner in the same session leaks its
 # clock latencies into the first one's views, and a mode's constraints cannot be taken back.
 source flow/setup.tcl
+source flow/liberty.tcl
 set step $::env(FINAL_STEP)
 set handoff $build/handoff
 set reports $build/reports
@@ -31,7 +32,7 @@ proc read_corner {corner} {
         foreach macro $::env(MACROS) { read_liberty [macro_liberty $macro] }
     } elseif {$corner eq "fast"} {
         read_liberty $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-        foreach macro $::env(MACROS) { read_liberty [kit_view $macro lib _fast_1p32V_m55C.lib] }
+        foreach macro $::env(MACROS) { read_liberty [corrected_liberty $macro _fast_1p32V_m55C.lib] }
     } else {
         error "unknown corner $corner"
     }

@@ -31,7 +31,7 @@ $(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl $(SETUP) -- THREADS=$(THREADS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
 	  ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_ROUTE_ROUNDS=$(ANTENNA_ROUTE_ROUNDS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 $(BUILD)/final.stamp: $(BUILD)/8_droute.odb FORCE
-	@$(STAMP) $@ $< flow/final.tcl $(SETUP)
+	@$(STAMP) $@ $< flow/final.tcl flow/liberty.tcl $(SETUP)
 
 $(BUILD)/8_droute.odb: $(BUILD)/droute.stamp
 	time $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/8_droute.log
@@ -41,12 +41,12 @@ $(BUILD)/9_final.odb: $(BUILD)/final.stamp
 $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final_pg.v $(HANDOFF)/$(DESIGN).lef: $(BUILD)/9_final.odb
 
 # Parasitics, timing report and Liberty view, one corner a session
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/9_final.odb flow/final.tcl $(wildcard $(SDC_DIR)/*.sdc)
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/9_final.odb flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
 	time FINAL_STEP=corner FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final_$*.log
 	@$(UNMATCHED) $(LOGS)/9_final_$*.log
 
 # Constraints of one mode, written against the final tree with the slow corner's parasitics
-$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.lib flow/final.tcl $(wildcard $(SDC_DIR)/*.sdc)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.lib flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
 	time FINAL_STEP=mode FINAL_MODE=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_sdc_$*.log
 	@$(UNMATCHED) $(LOGS)/9_sdc_$*.log
 

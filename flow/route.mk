@@ -9,7 +9,7 @@ cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 
 $(BUILD)/cts.stamp: $(BUILD)/5_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl $(SDC) $(SETUP) -- THREADS=$(THREADS)
+	@$(STAMP) $@ $< flow/cts.tcl flow/liberty.tcl $(SDC) $(SETUP) -- THREADS=$(THREADS)
 $(BUILD)/groute.stamp: $(BUILD)/6_cts.odb FORCE
 	@$(STAMP) $@ $< flow/groute.tcl $(SDC) $(SETUP) -- THREADS=$(THREADS)
 
