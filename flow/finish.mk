@@ -14,10 +14,15 @@ CORNERS ?= slow fast
 HANDOFF = $(BUILD)/handoff
 PYTHON_EXE ?= python3
 
-export ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUTE_ROUNDS DROUTE_END_ITERATION SDC_DIR
+# timing ECO on the routed database
+ECO_SETUP_MARGIN_NS ?= 0.05
+ECO_SETUP_PASSES ?= 20
 
-.PHONY: droute final views gds handoff
+export ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUTE_ROUNDS DROUTE_END_ITERATION SDC_DIR ECO_SETUP_MARGIN_NS ECO_SETUP_PASSES
+
+.PHONY: droute eco final views gds handoff
 droute: $(BUILD)/8_droute.odb
+eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/9_final.odb
 views: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 gds: $(BUILD)/9_final.gds
@@ -30,11 +35,22 @@ handoff: views gds
 $(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl $(SETUP) -- THREADS=$(THREADS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
 	  ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_ROUTE_ROUNDS=$(ANTENNA_ROUTE_ROUNDS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
-$(BUILD)/final.stamp: $(BUILD)/8_droute.odb FORCE
+$(BUILD)/eco.stamp: $(BUILD)/8_droute.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/liberty.tcl $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
+	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) \
+	  ANTENNA_ROUTE_ROUNDS=$(ANTENNA_ROUTE_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN)
+$(BUILD)/final.stamp: $(BUILD)/8_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/liberty.tcl $(SETUP)
 
 $(BUILD)/8_droute.odb: $(BUILD)/droute.stamp
 	time $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/8_droute.log
+
+$(BUILD)/8_droute.spef: $(BUILD)/8_droute.odb flow/extract.tcl
+	time EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
+
+$(BUILD)/8_eco.odb: $(BUILD)/eco.stamp $(BUILD)/8_droute.spef
+	time ECO_INPUT=$(BUILD)/8_droute.odb ECO_SPEF=$(BUILD)/8_droute.spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+	@$(UNMATCHED) $(LOGS)/8_eco.log
 
 $(BUILD)/9_final.odb: $(BUILD)/final.stamp
 	time FINAL_STEP=database $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final.log

@@ -57,15 +57,53 @@ proc rail_centres {net} {
     return [lsort -integer -unique $centres]
 }
 
-# Spans of the core between y0 and y1 that keep clear of every macro grid
-proc free_spans {y0 y1} {
-    set spans [list [list [$::core xMin] [$::core xMax]]]
+# Metal5 already drawn: every macro grid's straps and their via pads. A grid's straps run on past its
+# macro to the far edge of the nearest TopMetal1 stripe of their net, so keeping clear of the macro
+# boxes alone let straps of the two nets touch beside every column (a VDD-VSS short in LVS).
+proc metal5_boxes {} {
+    set boxes {}
+    foreach name {VDD VSS} {
+        foreach swire [[$::block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+                    if {[$via getBottomLayer] ne $::metal5 && [$via getTopLayer] ne $::metal5} continue
+                } elseif {[$wire getTechLayer] ne $::metal5} {
+                    continue
+                }
+                lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $name]
+            }
+        }
+    }
+    return $boxes
+}
+# A strap keeps clear of the macros and of the other net's macro-grid straps. The rail via stacks of
+# the other net need no test, since each strap sits on a rail of its own net.
+proc obstacles_for {name} {
+    set found {}
+    foreach box [metal5_boxes] {
+        lassign $box x0 y0 x1 y1 net
+        if {$net ne $name && $x1 - $x0 > $y1 - $y0 && $x1 - $x0 > 50 * $::dbu} {
+            lappend found [list $x0 [expr {$y0 - $::spacing}] $x1 [expr {$y1 + $::spacing}]]
+        }
+    }
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        if {[$box yMax] + $::clearance <= $y0 || [$box yMin] - $::clearance >= $y1} continue
-        set x0 [expr {[$box xMin] - $::clearance}]
-        set x1 [expr {[$box xMax] + $::clearance}]
+        lappend found [list [$box xMin] [expr {[$box yMin] - $::clearance}] [$box xMax] [expr {[$box yMax] + $::clearance}]]
+    }
+    return $found
+}
+set spacing [expr {round(1.0 * $dbu)}]
+
+# Spans of the core between y0 and y1 that keep clear of the given boxes by the clearance in x
+proc free_spans {y0 y1 obstacles} {
+    set spans [list [list [$::core xMin] [$::core xMax]]]
+    foreach obstacle $obstacles {
+        lassign $obstacle x0 low_y x1 high_y
+        if {$high_y <= $y0 || $low_y >= $y1} continue
+        set x0 [expr {$x0 - $::clearance}]
+        set x1 [expr {$x1 + $::clearance}]
         set kept {}
         foreach span $spans {
             lassign $span low high
@@ -87,13 +125,14 @@ set vss [$block findNet VSS]
 set first [lindex [rail_centres $vdd] 0]
 set straps 0
 foreach {net shift} [list $vdd 0 $vss [expr {$strap_pitch / 2}]] {
+    set obstacles [obstacles_for [$net getName]]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach y [rail_centres $net] {
         set phase [expr {($y - $first - $shift) % $strap_pitch}]
         if {$phase > $dbu && $phase < $strap_pitch - $dbu} continue
         set y0 [expr {$y - $strap_width / 2}]
         set y1 [expr {$y + $strap_width / 2}]
-        foreach span [free_spans $y0 $y1] {
+        foreach span [free_spans $y0 $y1 $obstacles] {
             lassign $span x0 x1
             if {$x1 - $x0 < 20 * $dbu} continue
             odb::dbSBox_create $swire $metal5 $x0 $y0 $x1 $y1 STRIPE
@@ -108,6 +147,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -existing
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 pdngen
+
+# No Metal5 shape of one supply may touch one of the other, since check_power_grid only follows
+# each net's own connections
+proc supply_overlaps {} {
+    set rows {}
+    foreach box [metal5_boxes] {
+        lassign $box x0 y0 x1 y1 net
+        for {set row [expr {$y0 / 50000}]} {$row <= $y1 / 50000} {incr row} { dict lappend rows $row $box }
+    }
+    set found 0
+    dict for {row boxes} $rows {
+        set vdd [lsearch -all -inline -index 4 $boxes VDD]
+        set vss [lsearch -all -inline -index 4 $boxes VSS]
+        foreach a $vdd {
+            lassign $a ax0 ay0 ax1 ay1
+            foreach b $vss {
+                lassign $b bx0 by0 bx1 by1
+                if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+                    if {$found < 5} { puts "Metal5 VDD $a touches VSS $b" }
+                    incr found
+                }
+            }
+        }
+    }
+    return $found
+}
+set overlaps [supply_overlaps]
+if {$overlaps} { error "$overlaps Metal5 shapes of VDD touch shapes of VSS" }
 
 # Supply pins: three taps on the north edge and three on the south edge for each rail, on the
 # TopMetal1 stripe nearest each sixth of the width

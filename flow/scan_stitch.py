@@ -284,17 +284,27 @@ def main():
             start = chains[target][-1] if chains[target] else {"x": codec_point[0], "y": codec_point[1]}
             chains[target] += short_path(piece, (start["x"], start["y"]))
 
-    # A chain must not end on a synchronizer's first stage: swap in the nearest earlier flop of the same domain
+    # Neither a chain nor a segment of one clock may end on a synchronizer's first stage: at a chain's
+    # end it would feed the compactor, and before a change of clock the lockup latch. Either way the
+    # first stage would feed more than the next stage (the crossings check found one ahead of a lockup).
+    # Swap in the nearest earlier flop of the same segment.
     for number, chain in enumerate(chains):
-        if not chain[-1]["first_stage"]:
-            continue
-        for position in range(len(chain) - 2, -1, -1):
-            candidate = chain[position]
-            if not candidate["first_stage"] and candidate["domain"] == chain[-1]["domain"]:
-                chain[position], chain[-1] = chain[-1], chain[position]
-                break
-        else:
-            fail(f"chain {number} can only end on a synchronizer's first stage")
+        for end in range(len(chain)):
+            if end + 1 < len(chain) and chain[end + 1]["domain"] == chain[end]["domain"]:
+                continue
+            if not chain[end]["first_stage"]:
+                continue
+            for position in range(end - 1, -1, -1):
+                candidate = chain[position]
+                if candidate["domain"] != chain[end]["domain"]:
+                    break
+                if not candidate["first_stage"]:
+                    chain[position], chain[end] = chain[end], chain[position]
+                    break
+            else:
+                fail(f"chain {number} has a segment that can only end on a synchronizer's first stage")
+            if chain[end]["first_stage"]:
+                fail(f"chain {number} has a segment that can only end on a synchronizer's first stage")
 
     # Edge order along every chain
     for number, chain in enumerate(chains):

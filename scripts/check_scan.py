@@ -226,6 +226,15 @@ def main():
         domain_of[name] = clock_of(inst.findITerm("CLK"))
         if domain_of[name][0] is None:
             errors.append(f"{plain(name)} has a clock that cannot be traced to a port")
+    def first_stage(inst):
+        """A synchronizer's first stage, by name or by a D input from another clock or an asynchronous port."""
+        data = through_buffers(inst.findITerm("D").getNet())
+        source = driver_of(data) if data is not None else None
+        foreign = data is not None and any(plain(bterm.getName()) in UNCLOCKED_PORTS for bterm in data.getBTerms())
+        if source is not None and source.getInst().getName() in flops:
+            foreign = domain_of[source.getInst().getName()] != domain_of[inst.getName()]
+        return bool(FIRST_STAGE_NAME.search(plain(inst.getName()))) or foreign
+
     lockup_count = 0
     for chain in traced:
         label = plain(chain[0].getName())
@@ -234,6 +243,8 @@ def main():
             if inst.getMaster().getName() == LOCKUP:
                 latch = inst
                 lockup_count += 1
+                if previous is not None and first_stage(previous):
+                    errors.append(f"chain headed by {label}: synchronizer first stage {plain(previous.getName())} ahead of lockup {plain(inst.getName())}")
                 continue
             domain = domain_of[inst.getName()]
             if domain[1] == "rise":
@@ -255,12 +266,7 @@ def main():
                         errors.append(f"lockup {plain(latch.getName())} has RESET_B not tied high")
             previous, latch = inst, None
         tail = chain[-1]
-        data = through_buffers(tail.findITerm("D").getNet())
-        source = driver_of(data) if data is not None else None
-        foreign = data is not None and any(plain(bterm.getName()) in UNCLOCKED_PORTS for bterm in data.getBTerms())
-        if source is not None and source.getInst().getName() in flops:
-            foreign = domain_of[source.getInst().getName()] != domain_of[tail.getName()]
-        if FIRST_STAGE_NAME.search(plain(tail.getName())) or foreign:
+        if first_stage(tail):
             errors.append(f"chain headed by {label} ends on synchronizer first stage {plain(tail.getName())}")
 
     # Hand-off files: same chains in the same order, spreader and compactor as written

@@ -1,0 +1,221 @@
+# Timing ECO on the routed database: repair against extracted parasitics at both corners, then
+# legalize and route only what changed
+source flow/setup.tcl
+source flow/liberty.tcl
+set reports $build/reports
+file mkdir $reports
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $::env(MACROS) {
+    read_liberty -corner slow [macro_liberty $macro]
+    read_liberty -corner fast [corrected_liberty $macro _fast_1p32V_m55C.lib]
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set_layer_resistance
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Supply straps clear of the other net
+# Databases from before the power-grid fix of flow/pdn.tcl have Metal5 straps that run into the
+# macro grids' straps of the other net beside each column (a VDD-VSS short). Cutting them back only
+# removes metal, so no signal wire needs to move. On a newer database nothing is cut.
+# Supply straps of one net that touch or crowd a Metal5 strap of the other
+proc supply_wires {layer} {
+    set wires {}
+    foreach name {VDD VSS} {
+        foreach swire [[$::block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+                lappend wires [list $wire $swire $name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+    return $wires
+}
+
+proc supply_vias {layer} {
+    set vias {}
+    foreach name {VDD VSS} {
+        foreach swire [[$::block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} continue
+                set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+                if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} continue
+                lappend vias [list $wire $name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+    return $vias
+}
+
+# Each strap as wide as STRAP_WIDTH_UM is cut back to clear every Metal5 wire of the other net by the
+# clearance along it and 1 um across it; vias of its own net in the cut parts go with it
+proc trim_supply_straps {} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set metal5 [[ord::get_db_tech] findLayer Metal5]
+    set width [expr {round($::env(STRAP_WIDTH_UM) * $dbu)}]
+    set clearance [expr {round(4.0 * $dbu)}]
+    set margin [expr {round(1.0 * $dbu)}]
+    set wires [supply_wires $metal5]
+    set vias [supply_vias $metal5]
+    set trimmed 0
+    set removed_vias 0
+    foreach strap $wires {
+        lassign $strap box swire net x0 y0 x1 y1
+        if {$y1 - $y0 != $width} continue
+        set cuts {}
+        foreach other $wires {
+            lassign $other obox oswire onet ox0 oy0 ox1 oy1
+            if {$onet eq $net} continue
+            if {$oy1 + $margin <= $y0 || $oy0 - $margin >= $y1} continue
+            if {$ox1 + $clearance <= $x0 || $ox0 - $clearance >= $x1} continue
+            lappend cuts [list [expr {$ox0 - $clearance}] [expr {$ox1 + $clearance}]]
+        }
+        if {![llength $cuts]} continue
+        set spans [list [list $x0 $x1]]
+        foreach cut $cuts {
+            lassign $cut c0 c1
+            set kept {}
+            foreach span $spans {
+                lassign $span low high
+                if {$c1 <= $low || $c0 >= $high} { lappend kept $span; continue }
+                if {$c0 > $low} { lappend kept [list $low $c0] }
+                if {$c1 < $high} { lappend kept [list $c1 $high] }
+            }
+            set spans $kept
+        }
+        foreach via $vias {
+            lassign $via vbox vnet vx0 vy0 vx1 vy1
+            if {$vnet ne $net || $vy0 < $y0 || $vy1 > $y1 || $vx1 <= $x0 || $vx0 >= $x1} continue
+            set inside 0
+            foreach span $spans {
+                lassign $span low high
+                if {$vx0 >= $low && $vx1 <= $high} { set inside 1 }
+            }
+            if {!$inside} { odb::dbSBox_destroy $vbox; incr removed_vias }
+        }
+        odb::dbSBox_destroy $box
+        foreach span $spans {
+            lassign $span low high
+            if {$high - $low >= 20 * $dbu} { odb::dbSBox_create $swire $metal5 $low $y0 $high $y1 STRIPE }
+        }
+        incr trimmed
+    }
+    puts "supply straps trimmed: $trimmed, vias removed with them: $removed_vias"
+}
+trim_supply_straps
+
+# Parasitics of the routed wires, extracted by flow/extract.tcl in a session of its own
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+set ::clock_tree_built 1
+read_sdc flow/sdc/flow.sdc
+set_propagated_clock [all_clocks]
+
+# The timer's figures are in seconds
+proc slack_summary {label} {
+    set ns {value {format %.3f [expr {1e9 * $value}]}}
+    puts "$label: setup [apply $ns [sta::worst_slack_cmd max]] ns, TNS [apply $ns [sta::total_negative_slack_cmd max]] ns,\
+          hold [apply $ns [sta::worst_slack_cmd min]] ns, TNS [apply $ns [sta::total_negative_slack_cmd min]] ns"
+}
+slack_summary "routed"
+
+# Each instance's master and place, and each net's pins, so that every net whose pins changed or
+# whose cells were resized or moved is rerouted
+proc instance_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc snapshot {} {
+    set instances {}
+    foreach inst [$::block getInsts] { dict set instances [$inst getName] [instance_state $inst] }
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $instances $nets]
+}
+
+remove_fillers
+set before [snapshot]
+global_route -start_incremental
+
+# Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
+# otherwise stay as they were, and the comparison of each net's pins below finds those nets.
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
+slack_summary "repaired, before routing"
+
+# New and resized cells go to legal places; the others stay put
+lassign $before before_instances before_nets
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_instances $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before_instances $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+# No padding: the routed cells abut, and check_placement would hold them to it
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+check_placement
+
+lassign [snapshot] after_instances after_nets
+set touched {}
+dict for {name state} $after_instances {
+    if {[dict exists $before_instances $name] && [dict get $before_instances $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name pins} $after_nets {
+    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $pins} continue
+    dict set touched $name [$block findNet $name]
+}
+set removed 0
+foreach name [dict keys $before_instances] {
+    if {![dict exists $after_instances $name]} { incr removed }
+}
+puts "ECO: [expr {[dict size $after_instances] - [dict size $before_instances] + $removed}] cells added, $removed removed, [dict size $touched] nets to reroute"
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+proc route {reports} {
+    detailed_route \
+        -droute_end_iter $::env(DROUTE_END_ITERATION) \
+        -output_drc $reports/eco_drc.rpt \
+        -verbose 1
+}
+route $reports
+
+# Antennas: the changed nets, and what the detailed-routing stage left. The diodes' nets get new
+# routes in the same way, since repair_antennas reroutes them.
+for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
+    set violations [check_antennas -report_file $reports/eco_antenna_$round.rpt]
+    puts "antenna violations after the ECO's routing, round $round: $violations"
+    if {$violations == 0} break
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_placement
+    check_placement
+    route $reports
+}
+filler_placement $fillers
+global_connect
+set violations [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "antenna violations after the ECO: $violations"
+report_design_area
+write_db $build/8_eco.odb
