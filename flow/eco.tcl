@@ -149,8 +149,23 @@ global_route -start_incremental
 # Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
 # otherwise stay as they were, and the comparison of each net's pins below finds those nets.
 repair_design
+
+# Nets that func holds constant
+# Case analysis on test_mode keeps nets that only test mode drives out of repair: sign-off found a
+# nor2_1 on 356 loads with a 45 ns slew, which broke shift and capture setup by up to 84 ns. They are
+# repaired with test_mode at 1 for the one pass.
+set_case_analysis 1 [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
+
+# Hold in test mode: the SRAM bypass joins the write-data registers straight to the read-data ones
+# (25 misses of up to 0.18 ns in shift and capture at sign-off)
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
+set_case_analysis 0 [get_ports test_mode]
 slack_summary "repaired, before routing"
 
 # New and resized cells go to legal places; the others stay put
@@ -202,9 +217,17 @@ proc route {reports} {
 }
 route $reports
 
+# Diodes beside the outer rows' SRAM pins
+# The pin channels are hard blockages against logic, so repair_antennas could not put a diode near an
+# outer-row SRAM input, and 32 of the 34 nets left after one ECO ended on such a pin. The channels turn
+# soft here, so that the legalizer may put diodes there.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { $blockage setSoft }
+}
+
 # Antennas: the changed nets, and what the detailed-routing stage left. The diodes' nets get new
 # routes in the same way, since repair_antennas reroutes them.
-for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     set violations [check_antennas -report_file $reports/eco_antenna_$round.rpt]
     puts "antenna violations after the ECO's routing, round $round: $violations"
     if {$violations == 0} break

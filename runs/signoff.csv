@@ -1,0 +1,17 @@
+name,figure,value
+bcfe,bench_job_cycles,3101
+bcfe,bench_traffic_end_ns,634839
+bcfe,bench_traffic_start_ns,432405
+bcfe,cell_area_um2,2.1046e+06
+bcfe,core_area_um2,6.88807e+06
+bcfe,die_area_um2,7.00564e+06
+bcfe,excepted_endpoints,6544
+bcfe,exceptions,23
+bcfe,hold_slack_ns,-0.175007
+bcfe,max_delays_ns,8.696
+bcfe,period_ns,8.6955
+bcfe,power_mw,68.0372
+bcfe,setup_slack_ns,-84.0508
+bcfe,synth_cells,95549
+bcfe,timed_endpoints,184682
+bcfe,wire_length_um,9.03382e+06

@@ -10,15 +10,23 @@ bus that crosses the block in two register stages, full scan with XOR
 compression and an MBIST controller started through a TAP. The chip carries
 four slices between the sensor readout (west) and the DMA (east).
 
-![placement](runs/layout.png)
+![layout](runs/layout.png)
 
-Placed database at 12 PEs: segmenter green, PE row red, rest of the aligner
-blue, other named flops orange, unnamed logic grey, macros dark grey.
+Final database (build/bcfe4): segmenter green, PE row red, rest of the aligner
+blue, other named flops orange, unnamed logic and fill grey, macros dark grey.
+The pin channels between the SRAM rows carry wiring only.
 
-**Status: not signed off.** The block is placed at full size with scan
-stitched and clock trees built; global routing still overflows, so there is
-no routed database, GDS or whole sign-off run yet. RTL freeze is not
-declared.
+**Status: not signed off.** The whole chain has run once at full size, from
+synthesis to a routed, filled GDS and a whole `signoff run` in all five modes
+(`runs/signoff-first.rst`). Setup, antennas and the scan crossing still fail
+there, and each miss stands in `signoff/pending` with its figure.
+
+**RTL freeze** is declared at commit ff7f612 (the RTL under `rtl/` has not
+changed since). Its synthesis gives 92,914 logic cells (1.471 mm2) and 2,635
+buffers at 12 PEs, and the outline follows from it: 1.891 mm2 of macros plus
+the cells after scan replacement at 52% utilization and 1.6:1, a core of
+3319.20 x 2075.22 um. From here on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
@@ -27,20 +35,18 @@ declared.
 | size | about 32,000 cells (size check ceiling 96,000) | 92,914 logic cells at 12 PEs (1.471 mm2); first synthesis 81,276 at 12 and 90,281 at 16 | ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization | core 3319.20 x 2075.22 um, 53% after placement | ff7f612 `runs/place-rtl-timing.rst` |
-| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | -0.415 ns, TNS -0.673 ns | ff7f612 `runs/place-rtl-timing.rst` |
-| setup after clock tree | 0 at sign-off | -0.77 ns (placement parasitics) | ff7f612 `runs/cts-groute-after-rtl.rst` |
-| hold after clock tree | 0 at sign-off | -1.37 ns on one scan path | ff7f612 `runs/cts-groute-after-rtl.rst` |
-| hold buffers | under 10% of cell area | 0.70% | ff7f612 `runs/cts-groute-after-rtl.rst` |
-| global routing | no overflow | 7,760 overflowing tracks | ff7f612 `runs/cts-groute-after-rtl.rst` |
-| bench | every run passes on the RTL | 12 of 12 | `signoff run --only lock,design,bench` |
-| coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control | pass (survivors listed in `runs/bench-mutants.rst`) | `signoff run --only mutants` on ff7f612 |
-| constraints before routing | `signoff run --early` | PARTIAL: lock, sdc, constrained, exceptions pass | ff7f612, build/bcfe3 placement |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 234 shift cycles; shift simulation passes | ff7f612 `runs/scan-first.rst` |
-| four-state reset | no control output unknown after reset | passes on RTL and synthesized netlist | `make four-state` |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | not measured with the workload; estimates in `runs/pdn-metal5-straps.rst` | |
-| routing layers | signals Metal1 to Metal5 | set in the flow; no routed design yet | `flow/settings.mk` |
+| outline | rectangle 1.6:1, 52% starting utilization | core 3319.20 x 2075.22 um; 58.0% after routing (limit 65%) | `runs/signoff-first.rst` |
+| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | -0.743 ns, TNS -12.57 ns (pin channels now blocked); -0.415 ns before | `runs/groute-channels.rst`; `runs/place-rtl-timing.rst` |
+| global routing | no overflow | 0 (7,760 before the channel blockages) | `runs/groute-channels.rst` |
+| detailed routing | no DRC marker | 0 markers after 6 iterations | `runs/signoff-first.rst` |
+| setup and hold, routed | 0 at sign-off, every mode and corner | func setup -2.705 ns, hold -0.175 ns in shift and capture | `runs/signoff-first.rst` |
+| hold buffers | under 10% of cell area | 0.78% (999 buffers) on the final database | `scripts/check_targets.py`, `runs/signoff-first.rst` |
+| antennas | none | 34 nets on the final database | `runs/signoff-first.rst` |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops; shift simulation passes on the final netlist; one synchronizer first stage ahead of a lockup latch (stitching fixed since) | `runs/signoff-first.rst` |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | `make four-state` |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | ir check passes | `runs/signoff-first.rst` |
+| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | `scripts/check_targets.py` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass | `signoff run`, `runs/bench-mutants.rst` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
@@ -72,13 +78,18 @@ Python module, Python 3.11, GNU make, and the IHP SG13G2 kit at
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls): the bench and its
+The test command is `make ci` (what `.ci/run` calls): the bench, coverage and
 mutants through `signoff run signoff/bcfe.toml --only
-lock,design,bench,mutants` beside the flow through placement, then
+lock,design,bench,coverage,mutants` beside the flow through placement, then
 `signoff run --early` on the placed database and the floorplan, scan, target
 and four-state checks with their self-tests. Stages are redone when the content of their inputs
 changes. `THREADS` (default 4) pins the thread count, since runs repeat
 exactly only at a fixed count.
+
+`make signoff` builds every stage from synthesis to the GDS and the hand-off
+views (detailed route, timing ECO, final database), runs `signoff run
+signoff/bcfe.toml` and then our own checks on the final database and netlist
+(`make final-checks`). It takes about three hours on 8 threads.
 
 ```
 make synth            # build/bcfe/1_synth.v and cell reports
