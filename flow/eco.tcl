@@ -150,22 +150,9 @@ global_route -start_incremental
 # otherwise stay as they were, and the comparison of each net's pins below finds those nets.
 repair_design
 
-# Nets that func holds constant
-# Case analysis on test_mode keeps nets that only test mode drives out of repair: sign-off found a
-# nor2_1 on 356 loads with a 45 ns slew, which broke shift and capture setup by up to 84 ns. They are
-# repaired with test_mode at 1 for the one pass.
-set_case_analysis 1 [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
 
-# Hold in test mode: the SRAM bypass joins the write-data registers straight to the read-data ones
-# (25 misses of up to 0.18 ns in shift and capture at sign-off)
-set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
-set_case_analysis 0 [get_ports test_mode]
 slack_summary "repaired, before routing"
 
 # New and resized cells go to legal places; the others stay put
@@ -218,9 +205,9 @@ proc route {reports} {
 route $reports
 
 # Diodes beside the outer rows' SRAM pins
-# The pin channels are hard blockages against logic, so repair_antennas could not put a diode near an
-# outer-row SRAM input, and 32 of the 34 nets left after one ECO ended on such a pin. The channels turn
-# soft here, so that the legalizer may put diodes there.
+# With the pin channels hard blockages, repair_antennas could not put a diode near an outer-row SRAM
+# input, and 32 of the 34 nets left after one ECO ended on such a pin. flow/place.tcl now makes them
+# soft after global placement; this covers databases placed before that.
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} { $blockage setSoft }
 }

@@ -148,6 +148,58 @@ define_pdn_grid -name straps -existing
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 pdngen
 
+# Stacked TopVia1 arrays
+# Where a macro grid's strap crosses a TopMetal1 stripe over a Metal1 rail of its own net, the rail's
+# via stack and the strap's via each put a TopVia1 array there. The two arrays overlap in part, and
+# their cuts broke TV1.a and TV1.b at sign-off (904 markers beside the SRAM columns). The smaller
+# array, the rail stack's top, goes: its Metal5 overlaps the strap's, whose array joins Metal5 to
+# TopMetal1 there, and the rail has a stack at every other stripe it crosses. An overlap still left
+# after that stops the stage.
+proc topvia_arrays {name} {
+    set vias {}
+    foreach swire [[$::block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} continue
+            set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+            if {[$via getBottomLayer] ne $::metal5} continue
+            lappend vias [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $wire]
+        }
+    }
+    return [lsort -integer -index 0 $vias]
+}
+proc overlapping_topvias {name} {
+    set vias [topvia_arrays $name]
+    set pairs {}
+    for {set i 0} {$i < [llength $vias]} {incr i} {
+        lassign [lindex $vias $i] ax0 ay0 ax1 ay1
+        for {set j [expr {$i + 1}]} {$j < [llength $vias]} {incr j} {
+            lassign [lindex $vias $j] bx0 by0 bx1 by1
+            if {$bx0 >= $ax1} break
+            if {$ay0 < $by1 && $by0 < $ay1} { lappend pairs [list [lindex $vias $i] [lindex $vias $j]] }
+        }
+    }
+    return $pairs
+}
+set removed 0
+foreach name {VDD VSS} {
+    set doomed {}
+    foreach pair [overlapping_topvias $name] {
+        lassign [lsort -real -index 5 [lmap via $pair {
+            lassign $via x0 y0 x1 y1 wire
+            list $x0 $y0 $x1 $y1 $wire [expr {double($x1 - $x0) * ($y1 - $y0)}]
+        }]] small large
+        lassign $small sx0 sy0 sx1 sy1 swire
+        dict set doomed $swire 1
+    }
+    foreach wire [dict keys $doomed] {
+        odb::dbSBox_destroy $wire
+        incr removed
+    }
+    set left [llength [overlapping_topvias $name]]
+    if {$left} { error "$left overlapping TopVia1 arrays of $name left" }
+}
+puts "TopVia1 arrays that overlapped larger ones, removed: $removed"
+
 # No Metal5 shape of one supply may touch one of the other, since check_power_grid only follows
 # each net's own connections
 proc supply_overlaps {} {

@@ -7,6 +7,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 report_design_area
 
+# The pin channels turn soft once global placement has kept logic out of them. Hard, they kept the
+# buffers of the outer rows' SRAM pins out too: on one routed run those pins' nets ran along the
+# channels to the column gaps unbuffered, up to 380 fF on an A_DOUT pin whose limit is 64 fF.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} { $blockage setSoft }
+}
+
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports

@@ -1,4 +1,4 @@
-# Implementation constraints: the functional mode with scan_en left free
+# Implementation constraints: the functional mode with scan_en and test_mode left free
 # Sign-off holds scan_en at 0 in func and capture, and times it in shift at 25 MHz. The flow leaves
 # it free so that repair_design buffers its fanout of some 15,000 scan-enable pins, and so that the
 # shift paths from each flop's Q to the next one's scan input get hold repair on the built trees.
@@ -12,3 +12,11 @@ set_input_delay {*}$core -max 2.0 [get_ports scan_en]
 # belong to the 40 ns shift clock. They are left to shift.sdc, which times them at that rate.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
+
+# test_mode is left free as well. Held at 0 by case analysis, it kept every net that only test mode
+# drives out of repair_design: on one routed run the test_mode port itself drove 1,119 pins and an
+# inverter behind it 463, with slews of 22 ns, which broke capture setup by up to 17 ns. Free, it
+# also brings the capture and shift paths that exist only in test mode (the SRAM bypass, the reset
+# bypass) into setup and hold repair. The port is static during a test, so no path starts at it.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
