@@ -6,6 +6,7 @@
   "rtl/bcfe_axi_slave.sv",
   "rtl/bcfe_band.sv",
   "rtl/bcfe_clock_gate.sv",
+  "rtl/bcfe_clock_invert.sv",
   "rtl/bcfe_event_read.sv",
   "rtl/bcfe_evt_divsqrt.sv",
   "rtl/bcfe_evt_queue.sv",

@@ -67,6 +67,9 @@ def clock_of(iterm, cache):
             net = source.getInst().findITerm("A").getNet()
         elif master == "sg13g2_slgcp_1":
             net = source.getInst().findITerm("CLK").getNet()
+        elif master.startswith("sg13g2_xnor2_") and source_through_buffers(source.getInst().findITerm("B").getNet())[0] == "test_mode":
+            # The TAP's clock inverter passes the clock unchanged in test mode, where the chains shift
+            net = source.getInst().findITerm("A").getNet()
         else:
             fail(f"clock net {net.getName()} is driven by {master}, which the stitcher cannot trace")
     for name, flipped in seen:

@@ -74,6 +74,12 @@ def buffered_loads(net):
     return found
 
 
+def bypassed_in_test_mode(inst):
+    """An XNOR clock inverter whose other input is test_mode passes the clock unchanged in shift."""
+    control = through_buffers(inst.findITerm("B").getNet())
+    return control is not None and any(plain(bterm.getName()) == "test_mode" for bterm in control.getBTerms())
+
+
 def clock_of(iterm):
     """Root port and edge of a clock pin, through buffers, inverters and clock gates."""
     net, inverted = iterm.getNet(), False
@@ -92,6 +98,8 @@ def clock_of(iterm):
             net = inst.findITerm("A").getNet()
         elif master == "sg13g2_slgcp_1":
             net = inst.findITerm("CLK").getNet()
+        elif master.startswith("sg13g2_xnor2_") and bypassed_in_test_mode(inst):
+            net = inst.findITerm("A").getNet()
         else:
             break
     return None, None

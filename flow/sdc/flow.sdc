@@ -20,3 +20,8 @@ set_false_path -to [get_ports scan_out*]
 # bypass) into setup and hold repair. The port is static during a test, so no path starts at it.
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
+
+# The TAP's clock inverter takes test_mode as its other input, and free it would make the clock of
+# TDO and the update stages both rising and falling. Its pin is held at the functional value, since
+# those stages run on the falling edge in every mode but shift and capture, where TCK is slow.
+set_case_analysis 0 [get_pins u_tap.u_tck_invert.u_xnor/B]

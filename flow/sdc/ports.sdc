@@ -38,10 +38,12 @@ set_output_delay {*}$axi -min 0.0 $axi_outputs
 set_output_delay {*}$axi -max 9.5 $axi_outputs
 
 # TAP, north. TDO changes on the falling edge of TCK and is taken on the next falling edge outside.
+# In test mode the TAP's falling-edge stages take the rising edge, and so does TDO.
 set_input_delay {*}$tck -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$tck -max 25.0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay {*}$tck -clock_fall -min 0.0 [get_ports jtag_tdo]
-set_output_delay {*}$tck -clock_fall -max 25.0 [get_ports jtag_tdo]
+set tdo_edge [expr {$sdc_mode in {shift capture} ? {} : {-clock_fall}}]
+set_output_delay {*}$tck {*}$tdo_edge -min 0.0 [get_ports jtag_tdo]
+set_output_delay {*}$tck {*}$tdo_edge -max 25.0 [get_ports jtag_tdo]
 
 # Scan pins, north, against the core clock that shifts the chains
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in* scan_en test_mode}]
