@@ -25,3 +25,8 @@ set_false_path -from [get_ports test_mode]
 # TDO and the update stages both rising and falling. Its pin is held at the functional value, since
 # those stages run on the falling edge in every mode but shift and capture, where TCK is slow.
 set_case_analysis 0 [get_pins u_tap.u_tck_invert.u_xnor/B]
+
+# Slew limit for repair, well inside the kit's 2.5 ns. At the kit's limit, repair_design left an
+# inv_1 driving a job-constant broadcast to every PE (margin_stay_skip, 377 fF) at 2.37 ns of slew,
+# which cost 3.1 ns on a path of 220 failing endpoints after global routing.
+set_max_transition 1.0 [current_design]
