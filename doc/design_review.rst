@@ -128,9 +128,15 @@ First review
        predecessor in the same shift cycle.
      - moderate
      - Falling-edge flops at the head of a chain; the stitching script
-       checks edge order.
-     - Scan shift simulation through every chain.
-     - passes: shift simulation through all 64 chains
+       checks edge order. At the head, scan_en and the spreader reached
+       them half a shift cycle after the 16 ns input budget (shift setup
+       -5.744 ns on a routed run), so in test mode they now take the
+       rising edge through an XNOR with ``test_mode``.
+     - Scan shift simulation through every chain; shift setup in
+       ``signoff run``.
+     - shift simulation passes through all 64 chains; shift setup at the
+       chain heads +3.039 ns on a placement with ideal clocks (was
+       -2.373 ns), routed result pending
    * - 13
      - A synchronized TRST release makes the TAP miss its first TCK edges.
      - moderate

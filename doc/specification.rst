@@ -162,9 +162,12 @@ inputs, chosen so that any three chains are linearly independent, and each
 and ``scan_out`` are gated by ``scan_en``, so outside shift they are constant
 and case analysis removes their paths. Chains are stitched in placement
 order, balanced to within two flops, with a lockup latch
-(``sg13g2_dllrq_1``) wherever a chain changes clock domain. Flops on the
-falling edge of TCK go at the head of a chain. No chain ends on a
-synchronizer's first stage.
+(``sg13g2_dllrq_1``) wherever a chain changes clock domain. The TAP's
+falling-edge flops (TDO, the instruction latch and the MBIST run bit) are
+clocked through an XNOR with ``test_mode``, so in test mode they take the
+rising edge like every other flop and need no place of their own in a
+chain. Any flop that still shifts on a falling edge goes at the head of a
+chain. No chain ends on a synchronizer's first stage.
 
 The MBIST runs March C- on all 14 macros at once through their BIST ports at
 115 MHz. It first drains the block: no new jobs, every accepted job's result

@@ -144,7 +144,9 @@ the register file, counters and ``model_loaded``, and drives the aligner's
 Test: ``bcfe_tap``, ``bcfe_mbist``
 ----------------------------------
 
-``bcfe_tap`` runs on ``jtag_tck``. ``bcfe_mbist`` runs on ``core_clk``,
+``bcfe_tap`` runs on ``jtag_tck``, its TDO, instruction latch and run bit
+on the falling edge through ``bcfe_clock_invert``, which passes TCK
+unchanged when ``test_mode`` is high. ``bcfe_mbist`` runs on ``core_clk``,
 takes ``run`` through a ``bcfe_sync2``, drives ``hold`` to the segmenter,
 aligner and registers, waits for both ``drained``, drives every wrapper's
 BIST side, and returns fail flags, done and busy to the TAP through
