@@ -29,4 +29,4 @@ set_case_analysis 0 [get_pins u_tap.u_tck_invert.u_xnor/B]
 # Slew limit for repair, well inside the kit's 2.5 ns. At the kit's limit, repair_design left an
 # inv_1 driving a job-constant broadcast to every PE (margin_stay_skip, 377 fF) at 2.37 ns of slew,
 # which cost 3.1 ns on a path of 220 failing endpoints after global routing.
-set_max_transition 1.0 [current_design]
+set_max_transition 0.55 [current_design]
