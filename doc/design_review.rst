@@ -112,7 +112,8 @@ First review
      - Time it falling edge to falling edge; the chip retimes TDO on the
        falling edge.
      - ``jtag`` mode timing; ``tap``: TDO sampled on the falling edge.
-     - bench part passes; jtag timing not yet run
+     - passes: bench, and on the routed block (clean run of bc47aa7)
+       ``jtag_tdo`` output setup slack 22.52 ns at slow, hold 0.79 ns
    * - 11
      - ``axi_rst_n`` just before a register write's core edge clears the
        strobe inside its setup window; a core reset during a pore-model
@@ -134,9 +135,10 @@ First review
        rising edge through an XNOR with ``test_mode``.
      - Scan shift simulation through every chain; shift setup in
        ``signoff run``.
-     - shift simulation passes through all 64 chains; shift setup at the
-       chain heads +3.039 ns on a placement with ideal clocks (was
-       -2.373 ns), routed result pending
+     - shift simulation passes through all 64 chains on the final netlist
+       of bc47aa7, whose sign-off shift setup failed at the heads (-3.113
+       ns); with the fix, shift setup is +2.923 ns on global routes, and
+       the routed result is pending
    * - 13
      - A synchronized TRST release makes the TAP miss its first TCK edges.
      - moderate
@@ -150,14 +152,18 @@ First review
      - moderate
      - The event buffers stand at the east end of the middle band.
      - Floorplan check in CI at the synthesized outline.
-     - passes on the placed outline
+     - passes on the placed and on the final database at the real outline
+       (3319.20 x 2075.22 um, clean run of bc47aa7)
    * - 15
      - SRAM input hold and output slack were understated.
      - moderate
      - Figures corrected; SRAM clocks run 0.5 to 0.8 ns early.
      - Hold-buffer area check; SRAM paths in the placed and routed
        timing reports.
-     - hold buffers 0.70% after the tree; routed timing not yet run
+     - hold buffers 0.88% on the final database; routed SRAM paths fail:
+       func setup -2.833 ns into ``A_MEN`` at 2.25 ns input slew, hold
+       -0.041 ns at ``A_BM`` (clean run of bc47aa7, listed in
+       ``signoff/pending``)
 
 Second review
 -------------
