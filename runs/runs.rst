@@ -23,4 +23,14 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-23  ff7f612  global rte                        -1.37   7,760           2.067 mm2   cts-groute-after-rtl.rst
 2026-12-23  ff7f612  clock tree  -1.11    -41.99      +0.018                  2.084 mm2   groute-channels.rst
 2026-12-23  ff7f612  global rte  -2.95    -1251.82    -0.79   0               2.084 mm2   groute-channels.rst
+2026-12-23  7274ccd  sign-off    -2.705                                 904   2.105 mm2   signoff-first.rst
+2026-12-23  e73de41  sign-off    -2.124                                                   signoff-bcfe5.rst
+                     (partial)
+2026-12-23  bc47aa7  placement   -0.439   -3.284                              1.813 mm2   signoff-clean.rst
+2026-12-23  bc47aa7  clock tree  -0.740   -28.414     +0.011                              signoff-clean.rst
+2026-12-23  bc47aa7  global rte  -1.892   -903.463    -0.203  0                           signoff-clean.rst
+2026-12-23  bc47aa7  sign-off    -2.833   -558        -0.041            0     2.103 mm2   signoff-clean.rst
+2026-12-23  3def089  global rte                               69                          groute-fixes.rst
+2026-12-23  9911466  global rte  -1.712   -585.064    -0.081  0                           groute-fixes.rst
+2026-12-23  0ab5727  global rte  -1.288   -482.760    -0.315  0                           groute-fixes.rst
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

@@ -5,13 +5,13 @@ bcfe,bench_traffic_start_ns,432405
 bcfe,cell_area_um2,2.1046e+06
 bcfe,core_area_um2,6.88807e+06
 bcfe,die_area_um2,7.00564e+06
-bcfe,excepted_endpoints,6544
+bcfe,excepted_endpoints,6540
 bcfe,exceptions,23
-bcfe,hold_slack_ns,-0.175007
+bcfe,hold_slack_ns,-0.040751
 bcfe,max_delays_ns,8.696
 bcfe,period_ns,8.6955
 bcfe,power_mw,68.0372
-bcfe,setup_slack_ns,-84.0508
+bcfe,setup_slack_ns,-3.11334
 bcfe,synth_cells,95549
-bcfe,timed_endpoints,184682
-bcfe,wire_length_um,9.03382e+06
+bcfe,timed_endpoints,184676
+bcfe,wire_length_um,8.58632e+06

@@ -12,18 +12,25 @@ four slices between the sensor readout (west) and the DMA (east).
 
 ![layout](runs/layout.png)
 
-Final database (build/bcfe4): segmenter green, PE row red, rest of the aligner
-blue, other named flops orange, unnamed logic and fill grey, macros dark grey.
-The pin channels between the SRAM rows carry wiring only.
+Final database of the clean sign-off run of bc47aa7: segmenter green, PE row
+red, rest of the aligner blue, other named flops orange, unnamed logic and
+fill grey, macros dark grey. The pin channels between the SRAM rows carry
+wiring only.
 
-**Status: not signed off.** The whole chain has run once at full size, from
-synthesis to a routed, filled GDS and a whole `signoff run` in all five modes
-(`runs/signoff-first.rst`). Setup, antennas and the scan crossing still fail
-there, and each miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** One `make signoff` from a clean checkout of
+bc47aa7 rebuilt every stage and reached a verdict in all five modes at the
+slow, typical and fast corners (`runs/signoff-clean.rst`). Setup in every mode,
+slew and capacitance, clock slew and two antenna nets remain (DRC and LVS pass), and
+each miss stands in `signoff/pending` with its figure. Three fixes landed after
+that run and are measured only up to global routing so far
+(`runs/groute-fixes.rst`): the TAP's falling-edge flops take the rising edge in
+test mode, the MBIST write pattern has one flop per macro, and the flow repairs
+slew to 0.55 ns.
 
-**RTL freeze** is declared at commit ff7f612 (the RTL under `rtl/` has not
-changed since). Its synthesis gives 92,914 logic cells (1.471 mm2) and 2,635
-buffers at 12 PEs, and the outline follows from it: 1.891 mm2 of macros plus
+**RTL freeze** is declared at commit ff7f612. Two RTL changes followed, each
+with its report in the commit: the TAP clock inverter (264c678) and the MBIST
+pattern copies (9911466). At the freeze, synthesis gave 92,914 logic cells
+(1.471 mm2) and 2,635 buffers at 12 PEs, and the outline follows from it: 1.891 mm2 of macros plus
 the cells after scan replacement at 52% utilization and 1.6:1, a core of
 3319.20 x 2075.22 um. From here on an RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
@@ -32,19 +39,19 @@ report, a review or a failing test, written in its commit.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| size | about 32,000 cells (size check ceiling 96,000) | 92,914 logic cells at 12 PEs (1.471 mm2); first synthesis 81,276 at 12 and 90,281 at 16 | ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
+| size | about 32,000 cells (size check ceiling 96,000) | 95,875 cells in the synthesized netlist, 93,193 of them logic (9911466); 95,549 and 92,914 at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | `runs/groute-fixes.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization | core 3319.20 x 2075.22 um; 58.0% after routing (limit 65%) | `runs/signoff-first.rst` |
-| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | -0.743 ns, TNS -12.57 ns (pin channels now blocked); -0.415 ns before | `runs/groute-channels.rst`; `runs/place-rtl-timing.rst` |
-| global routing | no overflow | 0 (7,760 before the channel blockages) | `runs/groute-channels.rst` |
-| detailed routing | no DRC marker | 0 markers after 6 iterations | `runs/signoff-first.rst` |
-| setup and hold, routed | 0 at sign-off, every mode and corner | func setup -2.705 ns, hold -0.175 ns in shift and capture | `runs/signoff-first.rst` |
-| hold buffers | under 10% of cell area | 0.78% (999 buffers) on the final database | `scripts/check_targets.py`, `runs/signoff-first.rst` |
-| antennas | none | 34 nets on the final database | `runs/signoff-first.rst` |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops; shift simulation passes on the final netlist; one synchronizer first stage ahead of a lockup latch (stitching fixed since) | `runs/signoff-first.rst` |
+| outline | rectangle 1.6:1, 52% starting utilization | core 3319.20 x 2075.22 um; 54% placed, 58% final (limit 65%) | bc47aa7 `runs/signoff-clean.rst` |
+| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.068 ns, TNS 0 (0ab5727, 4 threads); -0.439 ns, TNS -3.284 ns (bc47aa7, 8 threads) | `runs/groute-fixes.rst`; `runs/signoff-clean.rst` |
+| global routing | no overflow | 0 (bc47aa7 and 0ab5727); 69 on one run with a 1.0 ns slew limit | `runs/signoff-clean.rst`; `runs/groute-fixes.rst` |
+| detailed routing | no DRC marker | 0 routing markers; sign-off DRC and LVS pass | bc47aa7 `runs/signoff-clean.rst` |
+| setup and hold, routed | 0 at sign-off, every mode and corner | func, capture, mbist and jtag setup -2.833 ns (1,604 endpoints); shift setup -3.113 ns at 7 TAP pins (+2.923 ns on the global routes of 9911466); hold -0.041 ns at 8 SRAM pins | bc47aa7 `runs/signoff-clean.rst`; `runs/groute-fixes.rst` |
+| hold buffers | under 10% of cell area | 0.88% (1,136 buffers, 18,549 um2) on the final database | `scripts/check_targets.py`, bc47aa7 `runs/signoff-clean.rst` |
+| antennas | none | 2 nets on the final database | bc47aa7 `runs/signoff-clean.rst` |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | bc47aa7 `runs/signoff-clean.rst` |
 | four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | `make four-state` |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | ir check passes | `runs/signoff-first.rst` |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | ir check passes | bc47aa7 `runs/signoff-clean.rst` |
 | routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | `scripts/check_targets.py` |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass | `signoff run`, `runs/bench-mutants.rst` |
 
@@ -89,7 +96,8 @@ exactly only at a fixed count.
 `make signoff` builds every stage from synthesis to the GDS and the hand-off
 views (detailed route, timing ECO, final database), runs `signoff run
 signoff/bcfe.toml` and then our own checks on the final database and netlist
-(`make final-checks`). It takes about three hours on 8 threads.
+(`make final-checks`). It took four hours on 8 threads from a clean checkout of bc47aa7, two of
+them in the sign-off DRC.
 
 ```
 make synth            # build/bcfe/1_synth.v and cell reports
