@@ -118,6 +118,11 @@ edges), and the target check (57.98% utilization, 1,136 hold buffers of 18,549
 um2, 0.88% of the standard-cell area, no signal wire above Metal5, three
 supply taps of each net on each edge).
 
+The ECO's strap trim cut back 23 Metal5 straps on this database, although its
+comment says that a database from after the power-grid fix needs none. DRC,
+LVS and the grid check pass with them cut; why they still meet the other net
+was not looked into.
+
 Not run or not judged here: the ECO's figures after its reroute (the sign-off
 run is the only timing of the routed result), and the timing of the two fixes
 on a routed database.
