@@ -33,4 +33,7 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-23  3def089  global rte                               69                          groute-fixes.rst
 2026-12-23  9911466  global rte  -1.712   -585.064    -0.081  0                           groute-fixes.rst
 2026-12-23  0ab5727  global rte  -1.288   -482.760    -0.315  0                           groute-fixes.rst
+2026-12-23  0ab5727  ECO         -0.919   -170.123    -0.336                              signoff-0ab5727.rst
+2026-12-23  0ab5727  sign-off    -0.957   -171.6      -0.022                              signoff-0ab5727.rst
+                     (partial)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

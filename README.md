@@ -25,7 +25,10 @@ each miss stands in `signoff/pending` with its figure. Three fixes landed after
 that run and are measured only up to global routing so far
 (`runs/groute-fixes.rst`): the TAP's falling-edge flops take the rising edge in
 test mode, the MBIST write pattern has one flop per macro, and the flow repairs
-slew to 0.55 ns.
+slew to 0.55 ns. A partial sign-off of slack, electrical and antenna on a
+4-thread run of those fixes (`runs/signoff-0ab5727.rst`) gave func setup
+-0.957 ns (from -2.833), shift setup met, no antenna net, and a new shift hold
+miss of -2.689 ns at the MBIST run bit's synchronizer.
 
 **RTL freeze** is declared at commit ff7f612. Two RTL changes followed, each
 with its report in the commit: the TAP clock inverter (264c678) and the MBIST
