@@ -13,7 +13,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 export THREADS BUILD RTL_FILES PLATFORM_DIR NUM_PE CORE_PERIOD_NS MACROS
-export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM COLUMN_GAP_UM WEST_GAP_UM EVENT_EAST_MARGIN_UM PIN_CHANNEL_UM GAP_MOUTH_UM
+export CORE_WIDTH_UM CORE_HEIGHT_UM ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM COLUMN_GAP_UM WEST_GAP_UM EVENT_EAST_MARGIN_UM PIN_CHANNEL_UM GAP_MOUTH_UM
 export TRACK_PITCH_X_UM TRACK_PITCH_Y_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_LAYERS
 export STRIPE_WIDTH_UM STRIPE_PITCH_UM STRAP_WIDTH_UM STRAP_PITCH_UM SRAM_STRAP_WIDTH_UM RAIL_VIA_COLUMNS SUPPLY_TAPS_PER_EDGE PLACE_DENSITY
 
@@ -93,6 +93,7 @@ check-floorplan: $(BUILD)/5_place.odb
 check-floorplan-selftest: $(BUILD)/5_place.odb
 	status=0; $(ODB_PYTHON) scripts/check_floorplan.py --rotate u_tb1 $< || status=$$?; test $$status -eq 1
 	status=0; $(ODB_PYTHON) scripts/check_floorplan.py --move u_pm2 $< || status=$$?; test $$status -eq 1
+	status=0; $(ODB_PYTHON) scripts/check_floorplan.py --widen $< || status=$$?; test $$status -eq 1
 
 # CI: the bench and its mutants beside the flow through placement, then the checks on the
 # placed database. The two halves share the machine, so each gets its own thread count.

@@ -46,15 +46,15 @@ for inst in block.getInsts():
             area = master_area(twin)
     cell_area += area
 
-utilization = setting("CORE_UTILIZATION")
-aspect = setting("ASPECT_RATIO")
-core_area = (cell_area + macro_area) / utilization
 site = next(library.findSite("CoreSite") for library in database.getLibs() if library.findSite("CoreSite"))
 site_width, row_height = um(site.getWidth()), um(site.getHeight())
-core_width = math.ceil(math.sqrt(core_area * aspect) / site_width) * site_width
-core_height = math.ceil(core_area / core_width / row_height) * row_height
+core_width, core_height = setting("CORE_WIDTH_UM"), setting("CORE_HEIGHT_UM")
+if abs(core_width / site_width - round(core_width / site_width)) > 1e-6 or \
+        abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
+    raise SystemExit(f"core {core_width} x {core_height} um is off the site grid")
+utilization = (cell_area + macro_area) / (core_width * core_height)
 print(f"cell area after scan {cell_area:.0f} um2, macros {macro_area:.0f} um2")
-print(f"core {core_width:.2f} x {core_height:.2f} um at {100 * utilization:.0f}% and {aspect}:1")
+print(f"core {core_width:.2f} x {core_height:.2f} um, {100 * utilization:.1f}% after scan")
 
 margin_x = math.ceil(setting("CORE_MARGIN_UM") / site_width) * site_width
 margin_y = math.ceil(setting("CORE_MARGIN_UM") / row_height) * row_height

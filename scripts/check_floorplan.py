@@ -16,6 +16,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("--rotate", metavar="WRAPPER", help="turn this macro by 180 degrees before checking")
 parser.add_argument("--move", metavar="WRAPPER", help="move this macro 100 um west before checking")
+parser.add_argument("--widen", action="store_true", help="widen the die and core by one site before checking")
 arguments = parser.parse_args()
 
 settings = {}
@@ -52,6 +53,17 @@ if arguments.rotate or arguments.move:
         x, y = inst.getLocation()
         inst.setLocation(x - int(100 * to_dbu), y)
     inst.setPlacementStatus("FIRM")
+
+if arguments.widen:
+    site_width = block.getRows()[0].getSite().getWidth()
+    die.set_xhi(die.xMax() + site_width)
+    core.set_xhi(core.xMax() + site_width)
+
+# Outline frozen at RTL freeze
+core_width, core_height = float(settings["CORE_WIDTH_UM"]), float(settings["CORE_HEIGHT_UM"])
+if abs(um(core.dx()) - core_width) > 1e-3 or abs(um(core.dy()) - core_height) > 1e-3:
+    fail(f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um differs from the frozen {core_width:.2f} x {core_height:.2f} um")
+print(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, {um(die.dx()) * um(die.dy()):.0f} um2")
 
 # Utilization: cells and macros over the core
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not inst.getMaster().isFiller()]
