@@ -51,6 +51,12 @@ Power
 Scan
 ----
 
+- A capture cycle pulses ``core_clk`` and ``axi_clk`` together, at their
+  functional rates. ``jtag_tck`` is pulsed only in shift and in capture
+  cycles of its own, with the other two clocks held low. The MBIST run bit
+  and status cross between TCK and ``core_clk`` through synchronizers, and
+  the block's shift-mode constraints leave their first stages untimed for
+  hold on the strength of this rule.
 - The eight ``scan_in`` pins feed the spreader and the eight ``scan_out`` pins
   come from the compactor. Both are active only while ``scan_en`` is high. A
   pattern takes at most 256 shift cycles.
