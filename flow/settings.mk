@@ -5,12 +5,16 @@ CORE_PERIOD_NS = 8.696
 NUM_PE ?= 12
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 
-# ABC's delay target for the logic between registers: the period less the flop's clock to
-# output and setup, the setup uncertainty and a reserve for wires and fanout buffering
-export ABC_DELAY_NS ?= 6.0
+# ABC's delay target for the logic between registers. ABC reached 5.79 ns at a target of 6.0,
+# 4.49 at 4.5, 4.22 at 4.0 (+6,100 cells over 6.0) and 4.16 at 3.5 (+12,200), so 4.0 is where
+# its delay stops paying for the cells.
+export ABC_DELAY_NS ?= 4.0
 
 # floorplan
-CORE_UTILIZATION = 0.52
+# Core frozen at RTL freeze (ff7f612): macros and the cells after scan replacement at 52%
+# utilization and 1.6:1. Later growth raises utilization and leaves the macros where they are.
+CORE_WIDTH_UM = 3319.20
+CORE_HEIGHT_UM = 2075.22
 ASPECT_RATIO = 1.6
 CORE_MARGIN_UM = 10
 MACRO_HALO_UM = 10
