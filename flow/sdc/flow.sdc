@@ -12,6 +12,9 @@ set_input_delay {*}$core -max 2.0 [get_ports scan_en]
 # belong to the 40 ns shift clock. They are left to shift.sdc, which times them at that rate.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
+# scan_en into the TAP's flops would otherwise take the one-period bound of the TCK crossings and
+# draw repair onto the scan-enable tree. It is held in func and timed at 40 ns in shift.sdc.
+set_false_path -from [get_ports scan_en] -to [get_clocks jtag_tck]
 
 # test_mode is left free as well. Held at 0 by case analysis, it kept every net that only test mode
 # drives out of repair_design: on one routed run the test_mode port itself drove 1,119 pins and an
