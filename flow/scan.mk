@@ -7,11 +7,16 @@ SCAN_SIM = $(BUILD)/scan_sim
 .PHONY: stitch scan-sim check-scan scan-sim-selftest check-scan-selftest
 stitch: $(BUILD)/5_2_stitch.odb
 
-$(BUILD)/stitch.stamp: $(BUILD)/5_1_global.odb FORCE
+$(BUILD)/sram_pins.stamp: $(BUILD)/5_1_global.odb FORCE
+	@$(STAMP) $@ $< flow/sram_pins.tcl $(SETUP)
+$(BUILD)/stitch.stamp: $(BUILD)/5_1_sram.odb FORCE
 	@$(STAMP) $@ $< flow/scan_stitch.py
 
+$(BUILD)/5_1_sram.odb: $(BUILD)/sram_pins.stamp
+	time $(OPENROAD) flow/sram_pins.tcl 2>&1 | tee $(LOGS)/5_1_sram.log
+
 $(BUILD)/5_2_stitch.odb: $(BUILD)/stitch.stamp
-	time $(ODB_PYTHON) flow/scan_stitch.py $(BUILD)/5_1_global.odb $@ --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) 2>&1 | tee $(LOGS)/5_2_stitch.log
+	time $(ODB_PYTHON) flow/scan_stitch.py $(BUILD)/5_1_sram.odb $@ --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) 2>&1 | tee $(LOGS)/5_2_stitch.log
 
 check-scan: $(BUILD)/5_2_stitch.odb
 	$(ODB_PYTHON) scripts/check_scan.py $< --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC)
