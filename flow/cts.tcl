@@ -35,15 +35,19 @@ foreach inst [$block getInsts] {
 }
 
 # Trees for core_clk, axi_clk and jtag_tck. Liberty's fanout limit of 8 applies to clock nets too.
+# No buf_2 in the tree: the clean run of bc47aa7 had 17 register clock pins over 150 ps of slew at
+# the typical corner, behind leaf buffers driving their cluster's wire.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_16 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE_UM) \
     -apply_ndr none \
+    -balance_levels \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -138,6 +142,8 @@ foreach entry $srams {
         lassign [[$iterm getInst] getLocation] px py
         # Tree buffers are searched twice as far as the flops, since few ungated ones sit near a channel
         if {abs($px - $x) + abs($py - $y) > 2 * $reach} continue
+        # The two clock pins join the net, which must stay within the fanout limit of 8
+        if {[llength [[$iterm getNet] getITerms]] + 1 > 8} continue
         set arrival [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock]
         if {$arrival eq ""} continue
         set error [expr {abs($arrival - $target)}]
@@ -190,7 +196,7 @@ estimate_parasitics -placement
 
 # Timing repair at both corners
 set area_before [rsz::design_area]
-repair_timing -setup -max_passes $::env(CTS_SETUP_PASSES) -repair_tns 0
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_passes $::env(CTS_SETUP_PASSES) -repair_tns 0
 set area_setup [rsz::design_area]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
 set hold_area [expr {[rsz::design_area] - $area_setup}]

@@ -52,12 +52,14 @@ export MAX_UTILIZATION ?= 65
 # clock tree
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER_UM = 60
-CTS_BUF_DISTANCE_UM = 100
+# At 100 um the core tree's mean insertion delay was 4.2 ns at the slow corner, 3.5 at 200
+CTS_BUF_DISTANCE_UM = 200
 SRAM_CLOCK_LEAD_NS = 0.65
 SRAM_CLOCK_REACH_UM = 300
 AXI_BALANCE_CELL = sg13g2_dlygate4sd3_1
 AXI_BALANCE_STEP_NS = 0.55
-HOLD_MARGIN_NS = 0.03
+# Sign-off read hold 0.02 to 0.04 ns short at SRAM inputs (fast corner) after repair to 0.03
+HOLD_MARGIN_NS = 0.1
 CTS_SETUP_PASSES = 10
 
 # global routing
