@@ -1,7 +1,8 @@
 # Final database, netlists, parasitics, timing and hand-off views
-# FINAL_STEP selects the session: database, corner (with FINAL_CORNER) or mode (with FINAL_MODE). Each
-# corner and each mode gets a session of its own, because a second corner in the same session leaks its
-# clock latencies into the first one's views, and a mode's constraints cannot be taken back.
+# FINAL_STEP selects the session: database, corner or liberty (with FINAL_CORNER), or mode (with
+# FINAL_MODE). Each corner, each Liberty view and each mode gets a session of its own, because a second
+# corner in the same session leaks its clock latencies into the first one's views, and constraints
+# cannot be taken back.
 source flow/setup.tcl
 source flow/liberty.tcl
 set step $::env(FINAL_STEP)
@@ -54,7 +55,7 @@ if {$step eq "mode"} {
     exit
 }
 
-if {$step ne "corner"} {
+if {$step ni {corner liberty}} {
     error "unknown FINAL_STEP $step"
 }
 
@@ -62,6 +63,30 @@ set corner $::env(FINAL_CORNER)
 read_corner $corner
 read_db $build/9_final.odb
 set design [[ord::get_db_block] getName]
+
+# Liberty view
+# write_timing_model counts a clock port's driving cell into every arc of that clock, and the chip
+# brings its own tree to the port. The view is therefore written from the functional constraints with
+# the clock ports' set_driving_cell left out.
+if {$step eq "liberty"} {
+    read_spef $handoff/${design}_$corner.spef
+    set ::clock_tree_built 1
+    set undriven_ports {core_clk axi_clk jtag_tck}
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {
+        set ports [lmap port [sta::get_ports_error ports [lindex $args end]] {
+            if {[get_full_name $port] in $::undriven_ports} continue
+            set port
+        }]
+        if {[llength $ports]} { sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports }
+    }
+    read_sdc $sdc_dir/func.sdc
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+    exit
+}
 
 # Parasitics from the layout
 # The kit's extraction rules have one process corner, so both SPEF files hold the same values.
@@ -87,5 +112,45 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# Liberty view
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+# Clock trees and port slack, for the integration notes and the abstract check
+# A port budget counts from the clock arrival at the reference register that at_mean_arrival chose,
+# late for setup and early for hold, so both arrivals of that pin are written with the slack.
+set figures [open $reports/ports_$corner.txt w]
+puts $figures "# Clock trees and port slack of $design in func mode at the $corner corner, written by flow/final.tcl (make handoff)"
+puts $figures "# clock NAME registers COUNT min MEAN max, macros COUNT min max, reference PIN late EARLY_RISE LATE_RISE EARLY_FALL LATE_FALL, in ns"
+foreach clock {core_clk axi_clk jtag_tck} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend macros $arrival
+        } else {
+            lappend registers $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set tree [format "registers %d min %.4f mean %.4f max %.4f" [llength $registers] \
+        [tcl::mathfunc::min {*}$registers] $mean [tcl::mathfunc::max {*}$registers]]
+    if {[llength $macros]} {
+        append tree [format " macros %d min %.4f max %.4f" [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    } else {
+        append tree " macros 0 min - max -"
+    }
+    set reference [lindex [at_mean_arrival $clock] end]
+    set fall [sta::time_sta_ui [[lindex [get_clocks $clock] 0] time fall]]
+    puts $figures [format "clock %s %s reference %s %.4f %.4f %.4f %.4f" $clock $tree [get_full_name $reference] \
+        [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
+        [expr {[get_property $reference arrival_min_fall] - $fall}] [expr {[get_property $reference arrival_max_fall] - $fall}]]
+}
+puts $figures "# port NAME DIRECTION setup SLACK hold SLACK, in ns; none where no path is timed"
+foreach port [lsort [lmap port [get_ports *] { get_full_name $port }]] {
+    set object [get_ports $port]
+    set slacks {}
+    foreach property {slack_max slack_min} {
+        set slack [get_property $object $property]
+        lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.4f $slack] : "none"}]
+    }
+    puts $figures "port $port [get_property $object direction] setup [lindex $slacks 0] hold [lindex $slacks 1]"
+}
+close $figures

@@ -22,17 +22,21 @@ ECO_ANTENNA_ROUNDS ?= 4
 
 export ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUTE_ROUNDS DROUTE_END_ITERATION SDC_DIR ECO_SETUP_MARGIN_NS ECO_SETUP_PASSES ECO_ANTENNA_ROUNDS
 
-.PHONY: droute eco final views gds handoff
+.PHONY: droute eco final views gds handoff check-abstract check-abstract-selftest
 droute: $(BUILD)/8_droute.odb
 eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/9_final.odb
-views: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 gds: $(BUILD)/9_final.gds
-handoff: views gds
-	cp $(BUILD)/9_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/9_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(BUILD)/9_final_pg.v $(HANDOFF)/$(DESIGN)_pg.v
-	ls -l $(HANDOFF)
+
+# Hand-off set, all in $(HANDOFF). The text views are also committed under handoff/, and sign-off
+# compares the two ([[rebuilt]]).
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .v _pg.v .lef) \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+  $(HANDOFF)/pin_order.txt $(SCAN_CHAINS) $(SCAN_CODEC)
+views: $(filter %.lib %.sdc,$(HANDOFF_VIEWS))
+handoff: $(HANDOFF_VIEWS)
+	ls -l $^
 
 $(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl $(SETUP) -- THREADS=$(THREADS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
@@ -58,15 +62,51 @@ $(BUILD)/9_final.odb: $(BUILD)/final.stamp
 	time FINAL_STEP=database $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final.log
 $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final_pg.v $(HANDOFF)/$(DESIGN).lef: $(BUILD)/9_final.odb
 
-# Parasitics, timing report and Liberty view, one corner a session
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/9_final.odb flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/9_final.gds
+	cp $< $@
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/9_final.v
+	cp $< $@
+$(HANDOFF)/$(DESIGN)_pg.v: $(BUILD)/9_final_pg.v
+	cp $< $@
+
+# Parasitics, timing report, clock trees and port slack, one corner a session
+$(HANDOFF)/$(DESIGN)_%.spef $(BUILD)/reports/ports_%.txt: $(BUILD)/9_final.odb flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
 	time FINAL_STEP=corner FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final_$*.log
 	@$(UNMATCHED) $(LOGS)/9_final_$*.log
 
+# Liberty view of one corner, in a session of its own
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+	time FINAL_STEP=liberty FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_liberty_$*.log
+	@$(UNMATCHED) $(LOGS)/9_liberty_$*.log
+
+$(HANDOFF)/pin_order.txt: $(BUILD)/9_final.odb flow/pin_order.py
+	$(ODB_PYTHON) flow/pin_order.py $< $@
+
 # Constraints of one mode, written against the final tree with the slow corner's parasitics
-$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.lib flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
 	time FINAL_STEP=mode FINAL_MODE=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_sdc_$*.log
 	@$(UNMATCHED) $(LOGS)/9_sdc_$*.log
 
 $(BUILD)/9_final.gds: $(BUILD)/9_final.def flow/gds.py
 	time $(PYTHON_EXE) flow/gds.py --def $< --gds $@ 2>&1 | tee $(LOGS)/9_gds.log
+
+# Abstract check: the LEF and Liberty views in a one-instance top, against the block's own port slack
+ABSTRACT_WORK = $(BUILD)/abstract_check
+ABSTRACT_INPUTS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(BUILD)/reports/ports_$(corner).txt)
+CHECK_ABSTRACT = ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef ABSTRACT_WORK=$(ABSTRACT_WORK) $(OPENROAD) scripts/check_abstract.tcl
+
+check-abstract: $(ABSTRACT_INPUTS) scripts/check_abstract.tcl tests/cases/bcfe_chip.v
+	@mkdir -p $(ABSTRACT_WORK)
+	status=0; for corner in $(CORNERS); do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_LIB=$(HANDOFF)/$(DESIGN)_$$corner.lib ABSTRACT_FIGURES=$(BUILD)/reports/ports_$$corner.txt \
+	    $(CHECK_ABSTRACT) 2>&1 | tee $(ABSTRACT_WORK)/$$corner.log || status=1; \
+	done; exit $$status
+
+# The check must reject a copy of the slow view with the clock-to-output tables of raw_out_valid
+# half as long again, by its verdict and not by a crash
+check-abstract-selftest: $(ABSTRACT_INPUTS) scripts/check_abstract.tcl tests/cases/bcfe_chip.v
+	@mkdir -p $(ABSTRACT_WORK)
+	status=0; ABSTRACT_CORNER=slow ABSTRACT_LIB=$(HANDOFF)/$(DESIGN)_slow.lib ABSTRACT_FIGURES=$(BUILD)/reports/ports_slow.txt \
+	  ABSTRACT_SCALE="raw_out_valid core_clk 1.5" $(CHECK_ABSTRACT) > $(ABSTRACT_WORK)/selftest.log 2>&1 || status=$$?; \
+	  test $$status -eq 1
+	grep -q '^FAIL raw_out setup' $(ABSTRACT_WORK)/selftest.log

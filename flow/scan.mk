@@ -1,7 +1,9 @@
 # Scan stitching after global placement, and its checks
 
-SCAN_CHAINS = handoff/scan_chains.txt
-SCAN_CODEC = handoff/scan_codec.txt
+# The stitch writes its hand-off files into the build, and sign-off compares them with the copies
+# committed under handoff/ ([[rebuilt]])
+SCAN_CHAINS = $(BUILD)/handoff/scan_chains.txt
+SCAN_CODEC = $(BUILD)/handoff/scan_codec.txt
 SCAN_SIM = $(BUILD)/scan_sim
 
 .PHONY: stitch scan-sim check-scan scan-sim-selftest check-scan-selftest
@@ -10,8 +12,8 @@ stitch: $(BUILD)/5_2_stitch.odb
 $(BUILD)/stitch.stamp: $(BUILD)/5_1_global.odb FORCE
 	@$(STAMP) $@ $< flow/scan_stitch.py
 
-$(BUILD)/5_2_stitch.odb: $(BUILD)/stitch.stamp
-	time $(ODB_PYTHON) flow/scan_stitch.py $(BUILD)/5_1_global.odb $@ --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) 2>&1 | tee $(LOGS)/5_2_stitch.log
+$(BUILD)/5_2_stitch.odb $(SCAN_CHAINS) $(SCAN_CODEC) &: $(BUILD)/stitch.stamp
+	time $(ODB_PYTHON) flow/scan_stitch.py $(BUILD)/5_1_global.odb $(BUILD)/5_2_stitch.odb --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) 2>&1 | tee $(LOGS)/5_2_stitch.log
 
 check-scan: $(BUILD)/5_2_stitch.odb
 	$(ODB_PYTHON) scripts/check_scan.py $< --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC)

@@ -8,6 +8,19 @@ synth = "build/bcfe/1_synth.v"
 odb = "build/bcfe/9_final.odb"
 gds = "build/bcfe/9_final.gds"
 
+# Hand-off text views: the committed copies equal the ones that this run's build wrote
+[[rebuilt]]
+committed = "handoff/pin_order.txt"
+built = "build/bcfe/handoff/pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.txt"
+built = "build/bcfe/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/scan_codec.txt"
+built = "build/bcfe/handoff/scan_codec.txt"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]
