@@ -1,58 +1,234 @@
 Integration notes
 =================
 
-These are the rules that the chip must keep around each bcfe slice. The
-block's own constraints assume them.
+The chip places bcfe as a hard block, four times, between the sensor readout
+on the west and the DMA on the east. This page gives what the chip team needs
+to place, route, clock, reset and power one slice, and the rules that the
+block's own constraints assume. The views themselves come from ``make
+handoff`` and are listed in the README. Test access is described in
+*Production test*.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 3340.80 by 2097.90 um, with its origin at the
+south-west corner. Signal pins are 0.2 by 1.0 um shapes at the die edge, and
+the pin order file gives every pin with its edge, layer and centre, in order
+along each edge.
+
+=====  =========  ====  =================================  =====================================
+edge   layer      pins  position along the edge (um)       interfaces, in order
+=====  =========  ====  =================================  =====================================
+west   Metal3     151   y 512.40 to 1583.40                sample stream, raw capture in
+east   Metal3     329   y 496.86 to 1598.94                raw capture out, events, jobs, results
+north  Metal4     1     x 1979.04                          ``core_clk``
+north  Metal4     132   x 3253.92 to 3316.80               resets, ``axi_clk``, TAP, scan, AXI4-Lite
+south             0                                        supply taps only
+=====  =========  ====  =================================  =====================================
+
+The west and east pins face the middle band between the SRAM rows, so the
+raw bus and the streams run straight through to the neighbours. The chip
+should route them on Metal3 or above and keep each neighbour's register
+stage close to the edge, because the port budgets below give the outside
+only what the block leaves.
+
+The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline except
+a strip 10.71 um high along the south edge, which holds no shape of the
+block. TopMetal2 is free, so the chip's supply mesh and any over-the-block
+signals on TopMetal2 can cross the block. The SRAMs inside block Metal1 to
+Metal4 in any case, and the block's own signals already fill Metal5.
+
+.. figure:: abstract.png
+   :width: 100%
+
+   The LEF abstract: obstruction grey, Metal3 pins blue, Metal4 pins green,
+   VDD taps red and VSS taps black. Pins are drawn as marks several microns
+   wide. Drawn by ``scripts/abstract_png.py`` from the abstract that the
+   flow of e2f4af8 wrote on its power-grid database. Pins and taps do not
+   move after that stage.
+
+Supply pins
+~~~~~~~~~~~
+
+Each rail has six taps, three on the north edge and three on the south edge.
+Every tap is a TopMetal1 shape 20 um wide and 10 um deep, on the block's
+TopMetal1 stripe nearest each sixth of the core width. The chip joins them
+from its TopMetal2 mesh with TopVia2 arrays.
+
+====  ===============================  ===========================
+net   tap centres, x (um)              tap centres, y (um)
+====  ===============================  ===========================
+VDD   897.58, 1897.58, 2897.58         19.49 (south), 2082.19 (north)
+VSS   572.58, 1672.58, 2772.58         22.34 (south), 2078.78 (north)
+====  ===============================  ===========================
 
 Clocks
 ------
 
-- ``core_clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` at
-  half the rate and its rising edges on rising edges of ``core_clk``.
-- The skew between the two clock ports, as delivered by the chip's clock
-  tree, must stay within 100 ps at every corner. The register crossing
-  between them has no synchronizers, and the block's constraints add these
-  100 ps to the setup and hold uncertainty of every crossing path in both
-  directions. Chip timing with the block's Liberty view does not see these
-  paths, so this bound is the only check on them.
-- ``jtag_tck`` is asynchronous to both.
-- In scan shift the tester drives all three clock ports at 25 MHz.
+==========  ======================  =========  ===============================
+clock       pin                     period     relation
+==========  ======================  =========  ===============================
+core_clk    north, x 1979.04 um     8.696 ns   main clock
+axi_clk     north, x 3254.40 um     17.391 ns  half of ``core_clk``, in phase
+jtag_tck    north, x 3255.36 um     50 ns      independent
+==========  ======================  =========  ===============================
+
+``core_clk`` and ``axi_clk`` must come from one source. ``axi_clk`` runs at
+half the rate, and each of its rising edges falls on a rising edge of
+``core_clk``. The register crossing between them has no synchronizers, so
+the skew between the two clock pins, as the chip's tree delivers them, must
+stay within 100 ps at every corner. The block's constraints add these 100 ps
+to the setup and hold uncertainty of every crossing path in both directions.
+Chip timing with the Liberty view does not see those paths, so this bound is
+the only check on them.
+
+``jtag_tck`` needs no relation to the other two. The MBIST run bit and status
+cross between TCK and ``core_clk`` through two-flop synchronizers.
+
+Port budgets count from the mean arrival of the port's clock at the block's
+registers, not from the pin. The Liberty view already holds the insertion
+delay in its arcs, so chip timing against the view needs no latency of its
+own. A chip that balances its trees by hand needs the insertion delay and the
+skew of each tree inside the block:
+
+.. The table below is filled from the final stage's reports/ports_slow.txt and
+   ports_fast.txt by scripts/clock_table.py.
+
+**Not measured yet.** No whole run of the current flow has produced a final
+database. The next ``make signoff`` fills this table with
+``python3 scripts/clock_table.py build/bcfe/reports/ports_slow.txt
+build/bcfe/reports/ports_fast.txt`` and names its commit here.
+
+============  =========  ====================  ===============  ====================  ===============  ==========================
+clock         registers  insertion, slow (ns)  skew, slow (ns)  insertion, fast (ns)  skew, fast (ns)  SRAM clock pins, slow (ns)
+============  =========  ====================  ===============  ====================  ===============  ==========================
+``core_clk``  n/a        n/a                   n/a              n/a                   n/a              n/a
+``axi_clk``   n/a        n/a                   n/a              n/a                   n/a              n/a
+``jtag_tck``  n/a        n/a                   n/a              n/a                   n/a              n/a
+============  =========  ====================  ===============  ====================  ===============  ==========================
+
+Insertion is the mean over the registers of each clock's rising edge, midway
+between the early and late arrival. Skew is the spread of those arrivals. The
+SRAM clocks are placed 0.5 to 0.8 ns ahead of the registers around them on
+purpose.
 
 Resets
 ------
 
-- The slice's three DMA channels (events, jobs, results) must be reset
-  together with ``core_rst_n``. A core reset alone cuts any job or result in
-  flight, and the block cannot find a job boundary in the middle of the job
-  stream.
-- Minimum reset lengths are in the interface specification. After
-  ``core_rst_n`` is released the block drops samples for 512 cycles while it
-  clears the channel state.
+Each reset is active low and asserted asynchronously. ``core_rst_n`` and
+``axi_rst_n`` are released through two-flop synchronizers in their own clock,
+and ``jtag_trst_n`` clears the TAP directly.
 
-TAP
----
+===============  ===================================  ============================================
+reset            minimum length                       what it clears alone
+===============  ===================================  ============================================
+``core_rst_n``   4 ``core_clk`` cycles, then 512      segmenter, aligner, registers, raw bus and
+                 cycles of channel-state sweep        MBIST control. The pore model is no longer
+                 after release                        loaded, the event chunk is invalid, jobs
+                                                      and results in flight are cut, and open AXI
+                                                      transfers end with SLVERR.
+``axi_rst_n``    4 ``axi_clk`` cycles                 the AXI slave, which drops any response it
+                                                      owes. A register access that has already
+                                                      reached the core completes there whole.
+``jtag_trst_n``  50 ns, with TMS held at 1 across     the TAP, with IDCODE selected, and the
+                 the release                          MBIST run bit, which ends a run as its
+                                                      normal exit does.
+===============  ===================================  ============================================
 
-- ``jtag_tdo`` changes on the falling edge of TCK. The chip must retime the
-  block's TDO on the falling edge of TCK, as a chip-level TAP that selects
-  among block TDOs does. The block's 25 ns output budget is timed from one
-  falling edge to the next.
-- TMS must be held at 1 across the release of ``jtag_trst_n``.
+The slice's three DMA channels (events, jobs and results) must be reset
+together with ``core_rst_n``. A core reset alone cuts any job or result in
+flight, and the block cannot find a job boundary in the middle of the job
+stream. After the release the loader expects a job header, and samples are
+dropped and counted for the 512 cycles of the sweep.
+
+No port accepts a transfer while the logic behind it is in reset.
+``job_ready``, ``evt_valid`` and ``res_valid`` are low while the core is in
+reset, and the AXI ready outputs are low while either reset is asserted.
+
+Streams
+-------
+
+Every stream runs on ``core_clk`` and follows the usual valid/ready rule. The
+budgets are the outside's share of the cycle, counted from the mean clock
+arrival at the block's port registers.
+
+===================  =====  ===========  ===============================================
+stream               edge   budget (ns)  latency and backpressure
+===================  =====  ===========  ===============================================
+samples in           west   3.5          No ready. At most one sample every two cycles,
+                                         and samples that break this, or that arrive
+                                         during the sweep or an MBIST run, are dropped
+                                         and counted.
+raw capture,         west,  3.9 in,      Exactly two register stages, so ``raw_out_*``
+in to out            east   3.9 out      is ``raw_in_*`` two cycles later. No ready.
+                                         ``raw_out_data`` holds while
+                                         ``raw_out_valid`` is low.
+events out           east   4.35         An event leaves once its closing sample has
+                                         passed the state pipeline and the shared divide
+                                         and square-root unit, which starts one event
+                                         every 12 cycles. While ``evt_ready`` is low the
+                                         16-entry queue fills, and events that close
+                                         while it is full are dropped and counted.
+jobs in              east   4.35         A header is taken once the last job's words
+                                         are all in, event words at most one every four
+                                         cycles, and reference words while the 128-base
+                                         queue has room, which lets the next job in near
+                                         the end of the current one. ``job_ready`` stays
+                                         low at a header while ``CTRL.model_load`` is set
+                                         or MBIST holds the block.
+results out          east   4.35         A result leaves after its job's last band, as
+                                         the traceback reads the finished buffer back,
+                                         one word a cycle. Results leave in job order.
+                                         A low ``res_ready`` stalls the traceback, and
+                                         then the next job once both traceback buffers
+                                         are in use.
+===================  =====  ===========  ===============================================
+
+The AXI4-Lite slave on ``axi_clk`` has a budget of 9.5 ns each way, and the
+TAP 25 ns. ``jtag_tdo`` changes on the falling edge of TCK, and its budget is
+timed from one falling edge to the next, so the chip must retime the block's
+TDO on the falling edge, as a chip-level TAP that selects among block TDOs
+does.
 
 Power
 -----
 
-- The chip's TopMetal2 mesh feeds the block at six taps per rail, three on
-  the north edge and three on the south edge, at the block's TopMetal1
-  supply pins.
-- The static drop allowed inside the block is 2% per rail at 1.25 times the
-  sustained workload's power. The chip's own drop to the taps comes on top
-  and is the chip's budget.
+The block's limit is a static drop of 2% per rail at 1.25 times the power of
+the sustained workload. That limit covers the whole path from the chip's
+supply to the cells, since the chip mesh's drop to the taps and the block's
+own drop add. The block's share is its measured drop scaled to 1.25 times the
+workload power, and the rest is the chip mesh's.
 
-Scan
-----
+=====================================  ==========================================================
+figure                                 value
+=====================================  ==========================================================
+workload power, slow corner            68.0 mW, with the activity of the bench's workload run
+                                       (all channels streaming, aligner saturated) on the final
+                                       netlist. Measured by the sign-off power check on the first
+                                       whole run (e73de41) and within 2% of it on the clean run of
+                                       bc47aa7.
+1.25 times the workload power          85.0 mW
+block's own static drop                The clean run of bc47aa7 passed the sign-off drop check,
+                                       whose limit is 1.6% at the workload's own power (2% at
+                                       1.25 times). Its figure was not kept, so the block's share
+                                       and the chip mesh's are **not given yet**; the next whole
+                                       run's ``ir_drop_pct`` fills this row.
+share left for the chip mesh           2% less the block's own drop at 1.25 times the workload
+=====================================  ==========================================================
+
+Until that figure exists, the chip should plan its mesh for a small share,
+because the clean run shows only that the block's drop stays within the
+whole 2%.
+
+Scan and TAP
+------------
 
 - The eight ``scan_in`` pins feed the spreader and the eight ``scan_out`` pins
-  come from the compactor. Both are active only while ``scan_en`` is high. A
-  pattern takes at most 256 shift cycles.
-- The chain order and the spreader and compactor equations are delivered
-  with the netlist.
+  come from the compactor. Both are active only while ``scan_en`` is high.
+- A capture cycle pulses ``core_clk`` and ``axi_clk`` together, at their
+  functional rates. ``jtag_tck`` is pulsed only in shift and in capture
+  cycles of its own, with the other two clocks held low. The chip's test
+  clock control must keep this rule, so that the two synchronizers between
+  TCK and ``core_clk`` never capture on an edge that their source clock
+  shares.
+- TMS must be held at 1 across the release of ``jtag_trst_n``.

@@ -12,7 +12,8 @@ The block is built in IHP SG13G2 at 115 MHz as one flat hardened block named
 Three more documents complete this one. *Function and arithmetic* defines the
 events and results bit for bit, *Interface* gives the ports, registers,
 resets and test access, and *Units and internal interfaces* lists the RTL
-modules. The integration notes say what the chip must do around the block.
+modules. The integration notes say what the chip must do around the block,
+and *Production test* how a tester reaches the scan chains and the MBIST.
 
 Data flow
 ---------
