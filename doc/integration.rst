@@ -91,13 +91,13 @@ delay in its arcs, so chip timing against the view needs no latency of its
 own. A chip that balances its trees by hand needs the insertion delay and the
 skew of each tree inside the block:
 
-.. The table below is filled from the final stage's reports/ports_slow.txt and
-   ports_fast.txt by scripts/clock_table.py.
+.. The table below is filled from the final stage's reports/clocks_slow.txt and
+   clocks_fast.txt by scripts/clock_table.py.
 
 **Not measured yet.** No whole run of the current flow has produced a final
 database. The next ``make signoff`` fills this table with
-``python3 scripts/clock_table.py build/bcfe/reports/ports_slow.txt
-build/bcfe/reports/ports_fast.txt`` and names its commit here.
+``python3 scripts/clock_table.py build/bcfe/reports/clocks_slow.txt
+build/bcfe/reports/clocks_fast.txt`` and names its commit here.
 
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 clock         registers  insertion, slow (ns)  skew, slow (ns)  insertion, fast (ns)  skew, fast (ns)  SRAM clock pins, slow (ns)
@@ -111,6 +111,24 @@ Insertion is the mean over the registers of each clock's rising edge, midway
 between the early and late arrival. Skew is the spread of those arrivals. The
 SRAM clocks are placed 0.5 to 0.8 ns ahead of the registers around them on
 purpose.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views describe func mode at the slow and the fast corner, one
+corner a session. They are written from the routed block with its extracted
+parasitics and built trees, so every arc holds the insertion delay from the
+clock pin, and they are written without a driver on the clock pins, so the
+chip's own tree is counted once. They hold no derates, because
+``write_timing_model`` sets them aside, and on-chip variation on the block's
+arcs is the chip's to apply. Input checks are single values taken at the slew
+of an ``sg13g2_buf_4`` driver. Each clock-to-output arc is a table in load
+built from the latest arrival at the port, so the view has no earliest
+arrival, and a hold check against the view's outputs sees the latest one.
+
+The abstract check reads the LEF and the Liberty views into a top that holds
+only the block, sets the port budgets above and compares each interface's
+worst slack with the block's own, nominal timing at the same corner.
 
 Resets
 ------

@@ -85,6 +85,43 @@ if {$step eq "liberty"} {
     rename sdc_set_driving_cell set_driving_cell
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+
+    # Clock trees as the chip sees them from the pins, for the integration notes and the abstract check.
+    # A port budget counts from the clock arrival at the reference register that at_mean_arrival
+    # chose, late for setup and early for hold, and the view's arcs count from the undriven pin, so
+    # the top of the abstract check moves each budget by that register's arrival here.
+    unset_timing_derate
+    set figures [open $reports/clocks_$corner.txt w]
+    puts $figures "# Clock trees of $design from undriven clock pins at the $corner corner without derates, written by flow/final.tcl (make handoff)"
+    puts $figures "# clock NAME registers COUNT min MEAN max, macros COUNT min max, reference PIN EARLY_RISE LATE_RISE EARLY_FALL LATE_FALL, in ns"
+    foreach clock {core_clk axi_clk jtag_tck} {
+        set registers {}
+        set macros {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+            if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend macros $arrival
+            } else {
+                lappend registers $arrival
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        set tree [format "registers %d min %.4f mean %.4f max %.4f" [llength $registers] \
+            [tcl::mathfunc::min {*}$registers] $mean [tcl::mathfunc::max {*}$registers]]
+        if {[llength $macros]} {
+            append tree [format " macros %d min %.4f max %.4f" [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+        } else {
+            append tree " macros 0 min - max -"
+        }
+        set words [at_mean_arrival $clock]
+        if {[llength $words] != 4} { error "$clock has no reference register: is its tree built and propagated?" }
+        set reference [lindex $words end]
+        set fall [sta::time_sta_ui [[lindex [get_clocks $clock] 0] time fall]]
+        puts $figures [format "clock %s %s reference %s %.4f %.4f %.4f %.4f" $clock $tree [get_full_name $reference] \
+            [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
+            [expr {[get_property $reference arrival_min_fall] - $fall}] [expr {[get_property $reference arrival_max_fall] - $fall}]]
+    }
+    close $figures
     exit
 }
 
@@ -112,45 +149,23 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# Clock trees and port slack, for the integration notes and the abstract check
-# A port budget counts from the clock arrival at the reference register that at_mean_arrival chose,
-# late for setup and early for hold, so both arrivals of that pin are written with the slack.
+# Port slack, for the abstract check
+# write_timing_model sets the derates aside, so the Liberty view is nominal, and the block's port slack
+# is taken without derates too. An input that reaches no endpoint reads as none, because OpenSTA gives
+# it a slack of minus its arrival.
+unset_timing_derate
 set figures [open $reports/ports_$corner.txt w]
-puts $figures "# Clock trees and port slack of $design in func mode at the $corner corner, written by flow/final.tcl (make handoff)"
-puts $figures "# clock NAME registers COUNT min MEAN max, macros COUNT min max, reference PIN late EARLY_RISE LATE_RISE EARLY_FALL LATE_FALL, in ns"
-foreach clock {core_clk axi_clk jtag_tck} {
-    set registers {}
-    set macros {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-        if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend macros $arrival
-        } else {
-            lappend registers $arrival
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    set tree [format "registers %d min %.4f mean %.4f max %.4f" [llength $registers] \
-        [tcl::mathfunc::min {*}$registers] $mean [tcl::mathfunc::max {*}$registers]]
-    if {[llength $macros]} {
-        append tree [format " macros %d min %.4f max %.4f" [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
-    } else {
-        append tree " macros 0 min - max -"
-    }
-    set reference [lindex [at_mean_arrival $clock] end]
-    set fall [sta::time_sta_ui [[lindex [get_clocks $clock] 0] time fall]]
-    puts $figures [format "clock %s %s reference %s %.4f %.4f %.4f %.4f" $clock $tree [get_full_name $reference] \
-        [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
-        [expr {[get_property $reference arrival_min_fall] - $fall}] [expr {[get_property $reference arrival_max_fall] - $fall}]]
-}
+puts $figures "# Port slack of $design in func mode at the $corner corner without derates, written by flow/final.tcl (make handoff)"
 puts $figures "# port NAME DIRECTION setup SLACK hold SLACK, in ns; none where no path is timed"
 foreach port [lsort [lmap port [get_ports *] { get_full_name $port }]] {
     set object [get_ports $port]
+    set direction [get_property $object direction]
+    set timed [expr {$direction ne "input" || [llength [get_fanout -from $object -endpoints_only -flat]]}]
     set slacks {}
     foreach property {slack_max slack_min} {
         set slack [get_property $object $property]
-        lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.4f $slack] : "none"}]
+        lappend slacks [expr {$timed && [string is double -strict $slack] && abs($slack) < 1e6 ? [format %.4f $slack] : "none"}]
     }
-    puts $figures "port $port [get_property $object direction] setup [lindex $slacks 0] hold [lindex $slacks 1]"
+    puts $figures "port $port $direction setup [lindex $slacks 0] hold [lindex $slacks 1]"
 }
 close $figures

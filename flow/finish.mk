@@ -69,13 +69,13 @@ $(HANDOFF)/$(DESIGN).v: $(BUILD)/9_final.v
 $(HANDOFF)/$(DESIGN)_pg.v: $(BUILD)/9_final_pg.v
 	cp $< $@
 
-# Parasitics, timing report, clock trees and port slack, one corner a session
+# Parasitics, timing report and port slack, one corner a session
 $(HANDOFF)/$(DESIGN)_%.spef $(BUILD)/reports/ports_%.txt: $(BUILD)/9_final.odb flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
 	time FINAL_STEP=corner FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final_$*.log
 	@$(UNMATCHED) $(LOGS)/9_final_$*.log
 
-# Liberty view of one corner, in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+# Liberty view and clock trees of one corner, in a session of its own
+$(HANDOFF)/$(DESIGN)_%.lib $(BUILD)/reports/clocks_%.txt: $(HANDOFF)/$(DESIGN)_%.spef flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
 	time FINAL_STEP=liberty FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_liberty_$*.log
 	@$(UNMATCHED) $(LOGS)/9_liberty_$*.log
 
@@ -92,13 +92,14 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.def flow/gds.py
 
 # Abstract check: the LEF and Liberty views in a one-instance top, against the block's own port slack
 ABSTRACT_WORK = $(BUILD)/abstract_check
-ABSTRACT_INPUTS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(BUILD)/reports/ports_$(corner).txt)
+ABSTRACT_INPUTS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(addprefix $(BUILD)/reports/,ports_$(corner).txt clocks_$(corner).txt))
 CHECK_ABSTRACT = ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef ABSTRACT_WORK=$(ABSTRACT_WORK) $(OPENROAD) scripts/check_abstract.tcl
 
 check-abstract: $(ABSTRACT_INPUTS) scripts/check_abstract.tcl tests/cases/bcfe_chip.v
 	@mkdir -p $(ABSTRACT_WORK)
 	status=0; for corner in $(CORNERS); do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_LIB=$(HANDOFF)/$(DESIGN)_$$corner.lib ABSTRACT_FIGURES=$(BUILD)/reports/ports_$$corner.txt \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_LIB=$(HANDOFF)/$(DESIGN)_$$corner.lib \
+	  ABSTRACT_PORTS=$(BUILD)/reports/ports_$$corner.txt ABSTRACT_CLOCKS=$(BUILD)/reports/clocks_$$corner.txt \
 	    $(CHECK_ABSTRACT) 2>&1 | tee $(ABSTRACT_WORK)/$$corner.log || status=1; \
 	done; exit $$status
 
@@ -106,7 +107,8 @@ check-abstract: $(ABSTRACT_INPUTS) scripts/check_abstract.tcl tests/cases/bcfe_c
 # half as long again, by its verdict and not by a crash
 check-abstract-selftest: $(ABSTRACT_INPUTS) scripts/check_abstract.tcl tests/cases/bcfe_chip.v
 	@mkdir -p $(ABSTRACT_WORK)
-	status=0; ABSTRACT_CORNER=slow ABSTRACT_LIB=$(HANDOFF)/$(DESIGN)_slow.lib ABSTRACT_FIGURES=$(BUILD)/reports/ports_slow.txt \
+	status=0; ABSTRACT_CORNER=slow ABSTRACT_LIB=$(HANDOFF)/$(DESIGN)_slow.lib \
+	  ABSTRACT_PORTS=$(BUILD)/reports/ports_slow.txt ABSTRACT_CLOCKS=$(BUILD)/reports/clocks_slow.txt \
 	  ABSTRACT_SCALE="raw_out_valid core_clk 1.5" $(CHECK_ABSTRACT) > $(ABSTRACT_WORK)/selftest.log 2>&1 || status=$$?; \
 	  test $$status -eq 1
 	grep -q '^FAIL raw_out setup' $(ABSTRACT_WORK)/selftest.log

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock tree table for the integration notes, from the final stage's reports/ports_CORNER.txt files."""
+"""Clock tree table for the integration notes, from the final stage's reports/clocks_CORNER.txt files."""
 import argparse
 import re
 import sys

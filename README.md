@@ -89,9 +89,9 @@ shows it failing on a bad input.
 | `bcfe.gds` | layout, with the kit's cell and SRAM layouts merged in |
 | `bcfe.v`, `bcfe_pg.v` | final netlist with scan, compression and MBIST, without and with supply pins (the second with fill cells, for LVS) |
 | `bcfe_slow.spef`, `bcfe_fast.spef` | extracted parasitics; the kit has one RC corner, so both hold the same values |
-| `bcfe_func.sdc`, `bcfe_shift.sdc`, `bcfe_capture.sdc`, `bcfe_mbist.sdc`, `bcfe_jtag.sdc` | constraints of each mode as sign-off reads them, with the reference registers of the port budgets written out |
+| `bcfe_func.sdc`, `bcfe_shift.sdc`, `bcfe_capture.sdc`, `bcfe_mbist.sdc`, `bcfe_jtag.sdc` | constraints of each mode as sign-off reads them, with the reference registers of the port budgets (chosen at the slow corner) written out |
 | `bcfe.lef` | abstract: pins on Metal3 (west, east) and Metal4 (north), supply taps on TopMetal1, obstruction on Metal1 to TopMetal1 |
-| `bcfe_slow.lib`, `bcfe_fast.lib` | timing views of func mode, one corner a session, with the clock insertion in the arcs |
+| `bcfe_slow.lib`, `bcfe_fast.lib` | timing views of func mode, one corner a session, with the clock insertion in the arcs and no derates |
 | `pin_order.txt` | every pin with direction, edge, layer and position, in order along each edge (`flow/pin_order.py`) |
 | `scan_chains.txt`, `scan_codec.txt` | chain order, and spreader and compactor equations (`flow/scan_stitch.py`) |
 
