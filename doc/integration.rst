@@ -127,8 +127,14 @@ built from the latest arrival at the port, so the view has no earliest
 arrival, and a hold check against the view's outputs sees the latest one.
 
 The abstract check reads the LEF and the Liberty views into a top that holds
-only the block, sets the port budgets above and compares each interface's
-worst slack with the block's own, nominal timing at the same corner.
+only the block, sets the port budgets below and compares each interface's
+worst slack with the block's own, nominal timing at the same corner. The top's
+clocks must be propagated, because OpenSTA takes the view's insertion off
+again for an ideal clock. On the clock-tree database of e2f4af8, with
+placement parasitics, the ``core_clk`` interfaces agreed within 30 ps and the
+``axi_clk`` and ``jtag_tck`` ones within 104 ps, the largest at the hold of
+``jtag_tdo`` (run record *Abstract check on the clock-tree database of
+e2f4af8*). These are estimates until a routed final database is checked.
 
 Resets
 ------

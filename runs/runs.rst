@@ -36,4 +36,5 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-23  0ab5727  ECO         -0.919   -170.123    -0.336                              signoff-0ab5727.rst
 2026-12-23  0ab5727  sign-off    -0.957   -171.6      -0.022                              signoff-0ab5727.rst
                      (partial)
+2026-12-23  e2f4af8  clock tree  -0.446   -18.778     -0.042                              handoff-abstract.rst
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

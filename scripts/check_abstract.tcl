@@ -33,7 +33,7 @@ file mkdir $::env(ABSTRACT_WORK)
 # The slack allowed between the block and the top, in ns. The view keeps only the latest clock-to-output
 # arrival, so output hold reads optimistic by the spread to the earliest, and the view's trees start at
 # undriven clock pins while the block's figures have the SDC's sg13g2_buf_8 on them. On the clock-tree
-# database of e2f4af8, with placement parasitics, the core_clk interfaces agreed within 19 ps and the
+# database of e2f4af8, with placement parasitics, the core_clk interfaces agreed within 30 ps and the
 # small axi_clk and jtag_tck trees within 104 ps (TDO hold). A damaged arc moves slack by nanoseconds.
 set tolerance 0.120
 
