@@ -2,11 +2,10 @@ Integration notes
 =================
 
 The chip places bcfe as a hard block, four times, between the sensor readout
-on the west and the DMA on the east. This page gives what the chip team needs
-to place, route, clock, reset and power one slice, and the rules that the
-block's own constraints assume. The views themselves come from ``make
-handoff`` and are listed in the README. Test access is described in
-*Production test*.
+on the west and the DMA on the east. Each slice is placed, routed, clocked,
+reset and powered as below, and the block's own constraints assume these
+rules. The views come from ``make handoff`` and are listed in the README, and
+test access is described in *Production test*.
 
 Outline and pins
 ----------------
@@ -32,9 +31,10 @@ should route them on Metal3 or above and keep each neighbour's register
 stage close to the edge, because the port budgets below give the outside
 only what the block leaves.
 
-The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline except
-a strip 10.71 um high along the south edge, which holds no shape of the
-block. TopMetal2 is free, so the chip's supply mesh and any over-the-block
+The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline. In the
+abstracts of the power-grid and clock-tree databases of e2f4af8 it leaves out
+a strip 10.71 um high along the south edge, which holds no shape of the block
+there; the final abstract decides whether that strip stays free. TopMetal2 is free, so the chip's supply mesh and any over-the-block
 signals on TopMetal2 can cross the block. The SRAMs inside block Metal1 to
 Metal4 in any case, and the block's own signals already fill Metal5.
 

@@ -4,8 +4,8 @@ Production test
 bcfe is tested by full scan with compression for its logic and by an MBIST
 controller for its 14 SRAMs. The scan chains are reached through eight scan
 inputs and eight scan outputs on the north edge, and the MBIST through the
-TAP. This page says how the tester drives both, and what evidence stands
-behind them.
+TAP. The tester drives both as below, and the evidence behind them is listed
+at the end.
 
 Scan
 ----
