@@ -16,7 +16,13 @@ The flow's own figures at that stage::
    worst slack min -0.042
 
 The stitch of that run wrote a chain order and codec equal, byte for byte, to
-the ones committed under ``handoff/``.
+the ones committed under ``handoff/``, and ``flow/pin_order.py`` on its
+database gave the committed pin order. ``signoff run signoff/bcfe.toml --only
+rebuilt`` against these built copies passed 3 of 3, and failed on a built pin
+order with two lines swapped::
+
+   FAIL  rebuilt      2 of 3 items passed, 0 s
+           fail handoff/pin_order.txt: differs from build/bcfe/handoff/pin_order.txt
 
 What the first check showed
 ---------------------------
