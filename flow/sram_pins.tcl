@@ -1,14 +1,14 @@
-# Output registers and input buffers beside the outer rows' SRAM pins, ahead of scan stitching
+# Buffers beside the outer rows' SRAM pins
 source flow/setup.tcl
 load_stage $build/5_1_global.odb
 
-# The outer rows' pins reach the band only along the channel and up a column gap, some 500 um of wire that
-# the placement estimate draws straight across the inner row. The read data has about 1.2 ns left
-# after the macro's 6.8 ns access at the slow corner, so each output register and the gates of its
-# test-mode mux move from the band into the channel beside their pin, and the long run starts at
-# the register. Each input net gets one buffer beside its pins on the macro, so the macro pin sees a
-# short stub and the long run hangs on a cell that repair can size. The stubs are kept from repair,
-# which would otherwise take the buffers out again.
+# The outer rows' pins reach the band only along the channel and up a column gap, some 500 um of
+# wire that the placement estimate draws straight across the inner row. Each output pin gets a
+# buffer of its own and each input net one buffer for its pins on that macro, placed in the channel
+# just off the pin edge, so the macro pin sees a short stub and the long run hangs on a cell that
+# repair can size. The stubs are kept from repair, which would otherwise take the buffers out again.
+# Moving the output registers themselves into the channel was tried: their clock, scan-enable and
+# test-mode nets had to enter the channel past the macros, and global routing overflowed there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
@@ -21,32 +21,7 @@ proc constant_net {net} {
     return 0
 }
 
-proc is_register {inst} {
-    return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
-}
-
-# The output register behind a macro output pin and the single-fanout gates in front of it
-proc register_cone {net} {
-    set cells {}
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-        }
-        if {[llength $loads] != 1} { return {} }
-        set cell [lindex $loads 0]
-        if {[[$cell getMaster] isBlock]} { return {} }
-        lappend cells $cell
-        if {[is_register $cell]} { return $cells }
-        set outputs [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-        if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} { return {} }
-        set net [[lindex $outputs 0] getNet]
-    }
-    return {}
-}
-
 set pin_buffers 0
-set moved_registers 0
 set stub_nets {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![regexp {^u_(cs|tb|pm)[23]\.} [$inst getName]]} continue
@@ -61,14 +36,12 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial] || [string match *CLK $name] || [constant_net $net]} continue
         set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
         if {[$iterm isOutputSignal]} {
-            set cone [register_cone $net]
-            if {![llength $cone]} { error "no output register found behind [$inst getName]/$name" }
             set y [expr {$edge + $direction * ($standoff + ($tier % 6) * 1.5 * $row_height)}]
             incr tier
-            foreach cell $cone {
-                $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            }
-            incr moved_registers
+            insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+                -buffer_name sram_pin_buffer -net_name sram_pin_stub
+            lappend stub_nets [$iterm getNet]
+            incr pin_buffers
         } else {
             dict lappend inputs [$net getName] [list $iterm $x]
         }
@@ -85,7 +58,7 @@ foreach inst [$block getInsts] {
         incr pin_buffers
     }
 }
-puts "SRAM output registers moved beside their pins: $moved_registers, input pin buffers: $pin_buffers"
+puts "SRAM pin buffers: $pin_buffers"
 foreach net $stub_nets {
     set_dont_touch [sta::find_net [$net getName]]
 }
