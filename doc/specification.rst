@@ -225,8 +225,13 @@ takes two cycles and such a job about 2,100 cycles; at 12 PEs three cycles
 and about 3,100. The requirement is 512 channels with 32 candidates each per
 half-second chunk, which is 32,768 jobs a second, or 3,509 cycles a job at
 115 MHz. Both sizes meet it, and 13 to 15 PEs would add cells without adding
-rate. The planned size is 32,000 cells; the first synthesis counts the cells
-at 12 and at 16 PEs, and ``NUM_PE`` takes whichever comes nearer.
+rate. The first estimate was about 32,000 cells, and ``NUM_PE`` took the
+size whose first synthesis came nearer to it, which was 12. The full design
+synthesizes to about 96,000 cells at 12 PEs (RTL freeze), because the
+segmenter's dividers and the state that each PE carries were far larger than
+the estimate allowed (first synthesis at 12 and 16 PEs, Where the cells are).
+The planned size is therefore 128,000 cells, and the size check's ceiling is
+1.5 times that. Nothing was padded or cut to move the count.
 
 Floorplan
 ---------

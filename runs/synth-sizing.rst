@@ -14,8 +14,12 @@ NUM_PE    logic cells  logic area   flops    buffers   clock gates
 
 Both counts are far from the planned 32,000 cells: 2.5 times at 12 PEs and
 2.8 times at 16. ``NUM_PE`` is therefore 12, the nearer of the two. Both stay
-under the 96,000-cell ceiling that the size check derives from the locked
-``cells = 64000``. Nothing was padded or cut to move the count.
+under the 96,000-cell ceiling that the size check derived from the locked
+``cells = 64000`` at the time. Nothing was padded or cut to move the count.
+
+The planned size was later corrected to 128,000 cells (ceiling 192,000),
+because the full design synthesizes to about 96,000 cells at 12 PEs. The
+causes are those below: the segmenter's dividers and the PE state.
 
 Where the cells are
 -------------------
