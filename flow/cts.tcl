@@ -74,10 +74,14 @@ proc pin_arrival {pin clock} {
 }
 
 # SRAM clocks ahead of the flops around them
-# Each SRAM clock pin goes to the nearby tree net whose arrival is closest to the mean of the flops near
-# its pin edge, less the lead. The lead covers most of the SRAM input hold and adds the same to the
-# output path. Arrivals are taken at the buffer output, so the wire to the SRAM comes on top.
+# Each SRAM gets a clock buffer of its own, beside the nearby tree buffer whose arrival plus the new
+# buffer's delay comes closest to the mean of the flops near the pin edge, less the lead. The lead
+# covers most of the SRAM input hold and adds the same to the output path. Hung on the tree net
+# directly, the SRAM's wire of up to 600 um slowed every leaf on that net: on one global route the
+# SRAM clock pins reached 0.90 ns of slew and the leaf buffers beside them 0.96 ns.
 set lead $::env(SRAM_CLOCK_LEAD_NS)
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.2
 set reach [expr {round($::env(SRAM_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron])}]
 # Only buffers between a clock port and its first clock gate qualify, so the SRAMs stay ungated
 proc ungated_root {cell} {
@@ -122,6 +126,7 @@ proc neighbour_registers {inst reach} {
 }
 
 set latencies [::clock_arrival::latencies]
+set sram_count 0
 foreach entry $srams {
     lassign $entry inst original
     set name [$inst getName]
@@ -142,19 +147,26 @@ foreach entry $srams {
         lassign [[$iterm getInst] getLocation] px py
         # Tree buffers are searched twice as far as the flops, since few ungated ones sit near a channel
         if {abs($px - $x) + abs($py - $y) > 2 * $reach} continue
-        # The two clock pins join the net, which must stay within the fanout limit of 8
-        if {[llength [[$iterm getNet] getITerms]] + 1 > 8} continue
+        # The new buffer joins the net, which must stay within the fanout limit of 8
+        if {[llength [[$iterm getNet] getITerms]] > 8} continue
         set arrival [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock]
         if {$arrival eq ""} continue
-        set error [expr {abs($arrival - $target)}]
+        set error [expr {abs($arrival + $sram_clock_buffer_delay - $target)}]
         if {$error < $best_error} {
-            set best [$iterm getNet]
+            set best $iterm
             set best_error $error
         }
     }
     if {$best eq ""} { error "no clock tree net within reach of $name" }
-    foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $best }
-    puts [format "%-28s on %-36s target %.3f ns, off by %.3f ns" $name [$best getName] $target $best_error]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_[incr sram_count]]
+    $buffer setLocation {*}[[$best getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_[set sram_count]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm X] connect $net
+    foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $net }
+    puts [format "%-28s behind %-36s target %.3f ns, off by %.3f ns" $name [[$best getNet] getName] $target $best_error]
 }
 estimate_parasitics -placement
 
