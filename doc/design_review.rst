@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice by engineers who had no part in it, working
-concrete cases through it. Each row gives the failing case, its severity, the
+concrete cases through it. The third table lists the cases that the first
+sign-off runs raised. Each row gives the failing case, its severity, the
 fix, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument. The status column says where the covering test stands
 at the commit that last changed this table.
@@ -232,3 +233,75 @@ Second review
      - Confirm no later than twelve samples past the boundary.
      - ``segmenter``: slow ramp against the model; model test of the case.
      - passes
+
+Third review
+------------
+
+These cases come from the clean sign-off run of bc47aa7 and the partial one
+of 0ab5727. The runs named are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 21 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 22
+     - Func setup misses by about 1 ns inside the band's add-compare-select
+       and the segmenter, because ABC's area recovery left long carry
+       chains.
+     - serious
+     - ABC maps to a 4.0 ns delay target, which the new size limit allows.
+     - ``closure-1.rst``, Mapping; slack in every mode.
+     - open, see ``signoff/pending``
+   * - 23
+     - Setup passes at placement and is lost on the clock tree and the
+       global routes, so repair works against figures that do not hold.
+     - serious
+     - Level balancing across the clock gates, 200 um between tree
+       buffers, and a repair round on the global routes.
+     - ``closure-1.rst``, Clock tree and Global routes.
+     - open, see ``signoff/pending``
+   * - 24
+     - Outer-row SRAM pins reach the band through long channel wires:
+       slew up to 3.4 ns at ``A_DIN`` and 386 fF at ``A_DOUT``.
+     - serious
+     - A buffer beside every outer-row pin, placed by query ahead of scan
+       stitching, with the stub kept from repair.
+     - ``closure-1.rst``, Outer-row SRAM pins; electrical.
+     - open, see ``signoff/pending``
+   * - 25
+     - The MBIST run bit launches on the rising edge of TCK in test mode,
+       and shift mode times its capture into the ``core_clk``
+       synchronizer as a same-edge path (hold -2.69 ns).
+     - serious
+     - The test procedure never pulses ``jtag_tck`` with ``core_clk`` in a
+       capture cycle (integration notes, Scan and TAP), and shift mode
+       has no hold check into the two synchronizers' first stages.
+     - slack in ``shift``.
+     - open, see ``signoff/pending``
+   * - 26
+     - Clock pins over 150 ps of slew at the typical corner, and a clock
+       buffer over the fanout limit of 8.
+     - moderate
+     - No ``buf_2`` in the tree, SRAM clocks through a buffer of their
+       own, and tree nets chosen for them only with room under the limit.
+     - clocks and electrical.
+     - open, see ``signoff/pending``
+   * - 27
+     - Two nets over the antenna ratio on the clean run.
+     - moderate
+     - The diode rounds after detailed routing and in the ECO.
+     - antenna.
+     - open, see ``signoff/pending``
+   * - 28
+     - The ECO trims Metal5 supply straps on a new power grid.
+     - minor
+     - The trim's test took fill patches 0.97 um away for conflicts. The
+       power grid was already clear, and the trim is gone.
+     - ``closure-1.rst``, Power grid; drc and lvs.
+     - open until DRC and LVS run on a database without the trim

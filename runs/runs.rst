@@ -37,4 +37,18 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-23  0ab5727  sign-off    -0.957   -171.6      -0.022                              signoff-0ab5727.rst
                      (partial)
 2026-12-23  e2f4af8  clock tree  -0.446   -18.778     -0.042                              handoff-abstract.rst
+2026-12-24  6b8eb92  synthesis                                                1.52 mm2    closure-1.rst
+2026-12-24  6b8eb92  placement   +0.103   0                                               closure-1.rst
+2026-12-24  6b8eb92  clock tree  -0.448   -2.400      +0.081                              closure-1.rst
+2026-12-24  48b4c8f  placement   +0.154   0                                               closure-1.rst
+2026-12-24  48b4c8f  clock tree  -0.035   -0.049      +0.085                              closure-1.rst
+2026-12-24  48b4c8f  global rte                               422                         closure-1.rst
+2026-12-24  cde6438  placement   +0.102   0                                               closure-1.rst
+2026-12-24  cde6438  clock tree  +0.061   0           +0.049                              closure-1.rst
+2026-12-24  68c4434  global rte  -0.279   -3.652      -0.871  0                           closure-1.rst
+2026-12-24  d0b8665  global rte  -0.267   -0.677      -0.185  0                           closure-1.rst
+                     (6 thr.)
+2026-12-24  68c4434  ECO         -0.432   -12.751     -0.566                              closure-1.rst
+2026-12-24  68c4434  sign-off    -0.615   -68.44      passes          0     2.256 mm2   closure-1.rst
+                     (partial)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

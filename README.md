@@ -17,18 +17,19 @@ red, rest of the aligner blue, other named flops orange, unnamed logic and
 fill grey, macros dark grey. The pin channels between the SRAM rows carry
 wiring only.
 
-**Status: not signed off.** One `make signoff` from a clean checkout of
-bc47aa7 rebuilt every stage and reached a verdict in all five modes at the
-slow, typical and fast corners (`runs/signoff-clean.rst`). Setup in every mode,
-slew and capacitance, clock slew and two antenna nets remain (DRC and LVS pass), and
-each miss stands in `signoff/pending` with its figure. Three fixes landed after
-that run and are measured only up to global routing so far
-(`runs/groute-fixes.rst`): the TAP's falling-edge flops take the rising edge in
-test mode, the MBIST write pattern has one flop per macro, and the flow repairs
-slew to 0.55 ns. A partial sign-off of slack, electrical and antenna on a
-4-thread run of those fixes (`runs/signoff-0ab5727.rst`) gave func setup
--0.957 ns (from -2.833), shift setup met, no antenna net, and a new shift hold
-miss of -2.689 ns at the MBIST run bit's synchronizer.
+**Status: not signed off.** The last whole `make signoff` is the clean run
+of bc47aa7 (`runs/signoff-clean.rst`), which reached a verdict in all five
+modes and passed DRC and LVS. Closure has gone on since, and its best routed
+result is a partial sign-off of 68c4434 at 8 threads (`runs/closure-1.rst`):
+every check but DRC, in a build of its own rather than from a clean checkout.
+It passes 24 checks, LVS, gate-level simulation and hold in every mode among
+them, and leaves func setup at -0.615 ns (420 endpoints, from -2.833 ns), 74
+SRAM input pins over slew, 4 over capacitance, 8 clock-gate roots over the
+fanout limit, and 28 clock pins over 150 ps of slew at the typical corner.
+Each miss stands in `signoff/pending` with its figure. The fixes made after
+that run (SRAM clocks through their own buffers, an ECO against the
+sign-off's slow-corner capacitance) are described there and not yet measured
+at sign-off.
 
 **RTL freeze** is declared at commit ff7f612. Two RTL changes followed, each
 with its report in the commit: the TAP clock inverter (264c678) and the MBIST
@@ -42,16 +43,16 @@ report, a review or a failing test, written in its commit.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| size | about 32,000 cells (size check ceiling 96,000) | 95,875 cells in the synthesized netlist, 93,193 of them logic (9911466); 95,549 and 92,914 at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | `runs/groute-fixes.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
+| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,053 cells in the synthesized netlist, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization | core 3319.20 x 2075.22 um; 54% placed, 58% final (limit 65%) | bc47aa7 `runs/signoff-clean.rst` |
-| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.068 ns, TNS 0 (0ab5727, 4 threads); -0.439 ns, TNS -3.284 ns (bc47aa7, 8 threads) | `runs/groute-fixes.rst`; `runs/signoff-clean.rst` |
-| global routing | no overflow | 0 (bc47aa7 and 0ab5727); 69 on one run with a 1.0 ns slew limit | `runs/signoff-clean.rst`; `runs/groute-fixes.rst` |
-| detailed routing | no DRC marker | 0 routing markers; sign-off DRC and LVS pass | bc47aa7 `runs/signoff-clean.rst` |
-| setup and hold, routed | 0 at sign-off, every mode and corner | func, capture, mbist and jtag setup -2.833 ns (1,604 endpoints); shift setup -3.113 ns at 7 TAP pins (+2.923 ns on the global routes of 9911466); hold -0.041 ns at 8 SRAM pins | bc47aa7 `runs/signoff-clean.rst`; `runs/groute-fixes.rst` |
-| hold buffers | under 10% of cell area | 0.88% (1,136 buffers, 18,549 um2) on the final database | `scripts/check_targets.py`, bc47aa7 `runs/signoff-clean.rst` |
-| antennas | none | 2 nets on the final database | bc47aa7 `runs/signoff-clean.rst` |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 55.6% placed, 60.2% final (limit 65%) | 68c4434 `runs/closure-1.rst` |
+| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.102 ns, TNS 0 (8 threads) | cde6438 `runs/closure-1.rst` |
+| global routing | no overflow | 0, setup -0.279 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 68c4434, 48b4c8f `runs/closure-1.rst` |
+| detailed routing | no DRC marker | 0 routing markers on 68c4434; sign-off DRC and LVS pass on bc47aa7, LVS passes on 68c4434 and its DRC had not finished | `runs/closure-1.rst`; bc47aa7 `runs/signoff-clean.rst` |
+| setup and hold, routed | 0 at sign-off, every mode and corner | func, capture, mbist and jtag setup -0.615 ns (420 endpoints), shift setup met; hold met in every mode and corner | 68c4434 `runs/closure-1.rst` (partial sign-off) |
+| hold buffers | under 10% of cell area | 2.36% (3,229 buffers, 52,777 um2) after the clock tree stage, from the flow's log; `check_targets.py` not run on this database. 0.88% on the final database of bc47aa7 | cde6438 `runs/closure-1.rst`; bc47aa7 `runs/signoff-clean.rst` |
+| antennas | none | 0 nets at sign-off | 68c4434 `runs/closure-1.rst` |
 | scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | bc47aa7 `runs/signoff-clean.rst` |
 | four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | `make four-state` |
 | static IR drop | 2% at 1.25 x workload power (1.6% locked) | ir check passes | bc47aa7 `runs/signoff-clean.rst` |
