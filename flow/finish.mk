@@ -15,7 +15,8 @@ HANDOFF = $(BUILD)/handoff
 PYTHON_EXE ?= python3
 
 # timing ECO on the routed database
-ECO_SETUP_MARGIN_NS ?= 0.05
+# The reroute after the repair took back 0.4 to 0.6 ns on the buffered-pin runs of cde6438
+ECO_SETUP_MARGIN_NS ?= 0.15
 ECO_SETUP_PASSES ?= 20
 # The rerouted nets brought 66 new antenna violations on one run, and each round clears about half
 ECO_ANTENNA_ROUNDS ?= 4
@@ -42,7 +43,7 @@ $(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl $(SETUP) -- THREADS=$(THREADS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
 	  ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_ROUTE_ROUNDS=$(ANTENNA_ROUTE_ROUNDS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 $(BUILD)/eco.stamp: $(BUILD)/8_droute.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/liberty.tcl $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
+	@$(STAMP) $@ $< flow/eco.tcl flow/liberty.tcl flow/spef_corner.py $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
 	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) \
 	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN)
 $(BUILD)/final.stamp: $(BUILD)/8_eco.odb FORCE
@@ -54,8 +55,16 @@ $(BUILD)/8_droute.odb: $(BUILD)/droute.stamp
 $(BUILD)/8_droute.spef: $(BUILD)/8_droute.odb flow/extract.tcl
 	time EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
 
-$(BUILD)/8_eco.odb: $(BUILD)/eco.stamp $(BUILD)/8_droute.spef
-	time ECO_INPUT=$(BUILD)/8_droute.odb ECO_SPEF=$(BUILD)/8_droute.spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+# The kit's extraction rules are nominal only, and sign-off times the slow corner with 1.12 times
+# their capacitance and the fast corner with 0.88. The ECO repairs against the same.
+EXTRACTION_SCALE_slow = 1.12
+EXTRACTION_SCALE_fast = 0.88
+$(BUILD)/8_droute_%.spef: $(BUILD)/8_droute.spef flow/spef_corner.py
+	$(PYTHON) flow/spef_corner.py $< $@ --scale $(EXTRACTION_SCALE_$*)
+
+$(BUILD)/8_eco.odb: $(BUILD)/eco.stamp $(BUILD)/8_droute_slow.spef $(BUILD)/8_droute_fast.spef
+	time ECO_INPUT=$(BUILD)/8_droute.odb ECO_SPEF_SLOW=$(BUILD)/8_droute_slow.spef ECO_SPEF_FAST=$(BUILD)/8_droute_fast.spef \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 	@$(UNMATCHED) $(LOGS)/8_eco.log
 
 $(BUILD)/9_final.odb: $(BUILD)/final.stamp
