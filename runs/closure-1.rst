@@ -177,3 +177,52 @@ whose clock net was not looked into; this run still hung the SRAM clocks on
 the tree directly (d0b8665 came later). The port-register skew check is new
 on this run: ``evt_valid`` is clocked 0.92 ns after the mean of the port
 registers.
+
+Own checks on the final database of 68c4434
+-------------------------------------------
+
+Run by hand with each command of ``make final-checks`` on that run's build
+(the target itself, run with stages held old by ``make -o``, started the
+flow over in a sub-make and was stopped):
+
+- ``check_floorplan.py``: pass (die 3339.36 x 2097.90 um, 7,005,643 um2);
+  fails as it should with one site more (``--widen``, run on the placed
+  database).
+- ``check_scan.py``: pass; fails with a lockup latch bypassed.
+- Scan shift simulation through every chain: pass; fails with two flops
+  swapped.
+- Four-state reset: passes on the RTL, the synthesized and the final
+  netlist; the self-test fails as it should.
+- ``check_targets.py``: pass, utilization 60.22%, hold buffers 3,684
+  (60,035 um2, 2.66% of the cell area), no signal wire above Metal5; each
+  self-test fails as it should.
+- Abstract check: passes at the fast corner, every interface within 0.12 ns;
+  fails at the slow corner on ``tap_out`` hold (1.156 ns in the top against
+  the block's 1.018 ns). The Liberty view keeps one clock-to-output arrival
+  per output, so output hold in the abstract reads optimistic. Listed in
+  ``signoff/pending``; not fixed.
+
+ECO against the sign-off capacitance
+------------------------------------
+
+The run with the SRAM clock buffers (d0b8665, clock tree and global routes
+at 6 threads, 389 diodes and 1 antenna violation after detailed routing) went
+through the ECO of da36f40, which reads the extraction scaled by 1.12 at the
+slow corner and 0.88 at the fast one. The routed setup then read -0.823 ns
+(TNS -120.7) where the nominal file had read -0.411 ns (TNS -7.4) on the same
+routes, which is the gap that the earlier ECO left to sign-off. Repair
+reached -0.355 ns (TNS -2.87) and hold +0.100 ns before the reroute (579
+cells, 2,092 nets), and the antenna rounds went 22, 5, 1, 1. Its final
+database and sign-off had not been reached when this record was written, so
+no sign-off figure of this fix exists yet.
+
+Not run or not finished
+-----------------------
+
+- DRC of 68c4434 (``signoff run --only drc``, started at 02:21) had not
+  finished when this record was written. DRC and LVS last passed on
+  bc47aa7; LVS passes on 68c4434.
+- No whole ``make signoff`` from a clean checkout was run on any commit of
+  these runs, and ``runs/signoff.csv`` was not renewed.
+- The layout picture in the README is still that of bc47aa7, the last whole
+  run.

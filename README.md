@@ -51,10 +51,10 @@ report, a review or a failing test, written in its commit.
 | global routing | no overflow | 0, setup -0.279 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 68c4434, 48b4c8f `runs/closure-1.rst` |
 | detailed routing | no DRC marker | 0 routing markers on 68c4434; sign-off DRC and LVS pass on bc47aa7, LVS passes on 68c4434 and its DRC had not finished | `runs/closure-1.rst`; bc47aa7 `runs/signoff-clean.rst` |
 | setup and hold, routed | 0 at sign-off, every mode and corner | func, capture, mbist and jtag setup -0.615 ns (420 endpoints), shift setup met; hold met in every mode and corner | 68c4434 `runs/closure-1.rst` (partial sign-off) |
-| hold buffers | under 10% of cell area | 2.36% (3,229 buffers, 52,777 um2) after the clock tree stage, from the flow's log; `check_targets.py` not run on this database. 0.88% on the final database of bc47aa7 | cde6438 `runs/closure-1.rst`; bc47aa7 `runs/signoff-clean.rst` |
+| hold buffers | under 10% of cell area | 2.66% (3,684 buffers, 60,035 um2) on the final database | 68c4434 `scripts/check_targets.py`, `runs/closure-1.rst` |
 | antennas | none | 0 nets at sign-off | 68c4434 `runs/closure-1.rst` |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | bc47aa7 `runs/signoff-clean.rst` |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | `make four-state` |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 68c4434 `runs/closure-1.rst` |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 68c4434 `make four-state`, `runs/closure-1.rst` |
 | static IR drop | 2% at 1.25 x workload power (1.6% locked) | ir check passes | bc47aa7 `runs/signoff-clean.rst` |
 | routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | `scripts/check_targets.py` |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass | `signoff run`, `runs/bench-mutants.rst` |
