@@ -283,7 +283,7 @@ of 0ab5727. The runs named are in ``runs/``.
        capture cycle (integration notes, Scan and TAP), and shift mode
        has no hold check into the two synchronizers' first stages.
      - slack in ``shift``.
-     - open, see ``signoff/pending``
+     - passes on the partial sign-off of 68c4434
    * - 26
      - Clock pins over 150 ps of slew at the typical corner, and a clock
        buffer over the fanout limit of 8.
@@ -297,11 +297,11 @@ of 0ab5727. The runs named are in ``runs/``.
      - moderate
      - The diode rounds after detailed routing and in the ECO.
      - antenna.
-     - open, see ``signoff/pending``
+     - passes on the partial sign-off of 68c4434
    * - 28
      - The ECO trims Metal5 supply straps on a new power grid.
      - minor
      - The trim's test took fill patches 0.97 um away for conflicts. The
        power grid was already clear, and the trim is gone.
      - ``closure-1.rst``, Power grid; drc and lvs.
-     - open until DRC and LVS run on a database without the trim
+     - LVS passes on 68c4434, which has no trim; its DRC had not finished
