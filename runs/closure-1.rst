@@ -212,9 +212,23 @@ slow corner and 0.88 at the fast one. The routed setup then read -0.823 ns
 (TNS -120.7) where the nominal file had read -0.411 ns (TNS -7.4) on the same
 routes, which is the gap that the earlier ECO left to sign-off. Repair
 reached -0.355 ns (TNS -2.87) and hold +0.100 ns before the reroute (579
-cells, 2,092 nets), and the antenna rounds went 22, 5, 1, 1. Its final
-database and sign-off had not been reached when this record was written, so
-no sign-off figure of this fix exists yet.
+cells, 2,092 nets), and the antenna rounds went 22, 5, 1, 1. On its final
+database ``signoff run --only slack,electrical,clocks,antenna`` gave::
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: net41497 on Metal2 at place41493/A (ratio 229.68, at most 200.00)
+   OPEN  electrical   1 of 46 items passed
+         fail slew/func/slow_1p08V_125C: 75 pins over; worst u_pm1.g_wide.u_sram/A_DIN[30] 2.666 ns
+         fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_pm1.g_wide.u_sram/A_DOUT[2] 94.21 fF
+         fail fanout/func/slow_1p08V_125C: 8 pins over (the same clock-gate roots at 16)
+   OPEN  slack        95 of 99 items passed
+         fail setup/func/slow_1p08V_125C: -0.67695 ns (at least 0), u_aln.end_head$_DFFE_PN0P_/Q
+         to u_aln.u_traceback.walking$_DFF_PN0_/D; 89 of 32152 endpoints miss, by 7.866 ns in all
+
+Against 68c4434 the failing endpoints fell from 420 to 89 and the TNS from
+-68.4 to -7.9 ns, hold still passes everywhere, and the worst path is the
+same traceback path, 0.06 ns worse. The ECO's last antenna round left one
+net. The clocks check had not finished when this record was written.
 
 Not run or not finished
 -----------------------

@@ -51,4 +51,6 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-24  68c4434  ECO         -0.432   -12.751     -0.566                              closure-1.rst
 2026-12-24  68c4434  sign-off    -0.615   -68.44      passes          0     2.256 mm2   closure-1.rst
                      (partial)
+2026-12-24  da36f40  sign-off    -0.677   -7.866      passes                              closure-1.rst
+                     (partial)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================
