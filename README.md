@@ -28,8 +28,10 @@ SRAM input pins over slew, 4 over capacitance, 8 clock-gate roots over the
 fanout limit, and 28 clock pins over 150 ps of slew at the typical corner.
 Each miss stands in `signoff/pending` with its figure. The fixes made after
 that run (SRAM clocks through their own buffers, an ECO against the
-sign-off's slow-corner capacitance) are described there and not yet measured
-at sign-off.
+sign-off's slow-corner capacitance) were measured by a partial sign-off of
+slack, electrical and antennas on da36f40: func setup -0.677 ns on the same
+traceback path but on 89 endpoints (TNS -7.9 ns, from -68.4), hold met, and
+one antenna net left by the ECO.
 
 **RTL freeze** is declared at commit ff7f612. Two RTL changes followed, each
 with its report in the commit: the TAP clock inverter (264c678) and the MBIST
