@@ -18,10 +18,6 @@ set_layer_resistance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Parasitics of the routed wires, extracted by flow/extract.tcl in a session of its own
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-
 set ::clock_tree_built 1
 read_sdc flow/sdc/flow.sdc
 set_propagated_clock [all_clocks]
@@ -32,7 +28,6 @@ proc slack_summary {label} {
     puts "$label: setup [apply $ns [sta::worst_slack_cmd max]] ns, TNS [apply $ns [sta::total_negative_slack_cmd max]] ns,\
           hold [apply $ns [sta::worst_slack_cmd min]] ns, TNS [apply $ns [sta::total_negative_slack_cmd min]] ns"
 }
-slack_summary "routed"
 
 # Each instance's master and place, and each net's pins, so that every net whose pins changed or
 # whose cells were resized or moved is rerouted
@@ -55,6 +50,35 @@ proc snapshot {} {
 remove_fillers
 set before [snapshot]
 global_route -start_incremental
+
+# Parasitics
+# A net that the repairs below create or change loses its extracted parasitics. With nothing else
+# loaded the resizer timed such nets with no wire at all (EST-0027): on da36f40 it left buf_1 cells on
+# nets of 200 fF and more (a 600 um SRAM A_DIN net among them), and the repaired -0.355 ns read
+# -0.677 ns at sign-off. So the global routes' estimate comes first, which makes the resizer estimate
+# each changed net from its incremental global route, and the extraction then replaces the estimate on
+# every net that it holds. Layer capacitance takes the extraction's scale for each corner.
+set rc [open $platform/setRC.tcl]
+set rc_lines [split [read $rc] \n]
+close $rc
+set scaled 0
+foreach corner {slow fast} {
+    set scale $::env(EXTRACTION_SCALE_[string toupper $corner])
+    foreach line $rc_lines {
+        if {[regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+            set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$scale * $c}]
+            incr scaled
+        }
+    }
+}
+# Metal1 to Metal5 at both corners
+if {$scaled != 10} { error "setRC.tcl gave $scaled layer settings for two corners, not 10" }
+estimate_parasitics -global_routing
+slack_summary "global-route estimate"
+# Parasitics of the routed wires, extracted by flow/extract.tcl in a session of its own
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+slack_summary "routed"
 
 # Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
 # otherwise stay as they were, and the comparison of each net's pins below finds those nets.

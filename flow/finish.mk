@@ -45,7 +45,8 @@ $(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
 $(BUILD)/eco.stamp: $(BUILD)/8_droute.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/liberty.tcl flow/spef_corner.py $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
 	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) \
-	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN)
+	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) \
+	  EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast)
 $(BUILD)/final.stamp: $(BUILD)/8_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/liberty.tcl $(SETUP)
 
@@ -63,7 +64,7 @@ $(BUILD)/8_droute_%.spef: $(BUILD)/8_droute.spef flow/spef_corner.py
 	$(PYTHON) flow/spef_corner.py $< $@ --scale $(EXTRACTION_SCALE_$*)
 
 $(BUILD)/8_eco.odb: $(BUILD)/eco.stamp $(BUILD)/8_droute_slow.spef $(BUILD)/8_droute_fast.spef
-	time ECO_INPUT=$(BUILD)/8_droute.odb ECO_SPEF_SLOW=$(BUILD)/8_droute_slow.spef ECO_SPEF_FAST=$(BUILD)/8_droute_fast.spef \
+	time ECO_INPUT=$(BUILD)/8_droute.odb EXTRACTION_SCALE_SLOW=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_FAST=$(EXTRACTION_SCALE_fast) ECO_SPEF_SLOW=$(BUILD)/8_droute_slow.spef ECO_SPEF_FAST=$(BUILD)/8_droute_fast.spef \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 	@$(UNMATCHED) $(LOGS)/8_eco.log
 
