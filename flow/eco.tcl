@@ -157,6 +157,70 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     check_placement
     route $reports
 }
+# Gates that diodes did not mend
+# On da36f40 one net kept a ratio of 229.7 against 200 at a buf_1 input through four rounds, each of
+# which placed a diode that did not join the long Metal2 segment below the gate. A larger gate of the
+# same function lowers the ratio by its gate area (0.181 um2 for buf_1, 0.315 for buf_4), so each
+# gate still named in the report gets the cell of its family four times its drive, or the largest
+# one, and only its nets are rerouted.
+proc antenna_gates {report} {
+    set file [open $report]
+    set gates {}
+    set pin ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $line -> inst master]} { set pin [list $inst $master] }
+        if {[string match *(VIOLATED)* $line] && $pin ne ""} { dict set gates {*}$pin }
+    }
+    close $file
+    return $gates
+}
+proc larger_cell {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} { return "" }
+    set best ""
+    foreach size {4 8 16} {
+        if {$size <= $drive || [[ord::get_db] findMaster ${family}_$size] eq "NULL"} continue
+        if {$size >= 4 * $drive || $best eq ""} { set best ${family}_$size }
+        if {$size >= 4 * $drive} break
+    }
+    return $best
+}
+set violations [check_antennas -report_file $reports/eco_antenna_gates.rpt]
+if {$violations > 0} {
+    global_route -start_incremental
+    set resized {}
+    dict for {name master} [antenna_gates $reports/eco_antenna_gates.rpt] {
+        set inst [$block findInst $name]
+        set larger [larger_cell $master]
+        if {$inst eq "NULL" || $larger eq ""} {
+            puts "antenna gate $name ($master): no larger cell of its family"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        puts "antenna gate $name: $master to $larger"
+        lappend resized $inst
+    }
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
+    detailed_placement
+    foreach inst $kept { $inst setPlacementStatus PLACED }
+    check_placement
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental
+    route $reports
+}
+
 filler_placement $fillers
 global_connect
 set violations [check_antennas -report_file $reports/eco_antenna.rpt]
