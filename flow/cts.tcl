@@ -52,6 +52,93 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf buffers over the fanout limit or spread too wide
+# The tree builder leaves a gated clock with up to 16 registers on one root buffer: 8 clock-gate roots
+# in the PEs, the divider and the loader queues drove 16 pins each on the partial sign-off of 68c4434
+# against Liberty's limit of 8. It also gave the MBIST datapath's gated clock, whose registers sit by
+# the SRAMs across the core, a leaf of 8 registers over 2,500 um, whose far pins saw 709 ps of slew at
+# the typical corner against 150. Each such buffer gets copies of itself on the same input net, one
+# for each group of at most 8 loads within a square of the given reach, placed at the group's centre,
+# so no level is added to the tree.
+proc clock_load_groups {loads limit reach} {
+    set groups {}
+    while {[llength $loads]} {
+        # The seed is the load furthest to the lower left; its group is its nearest loads within reach
+        set seed [lindex [lsort -command [list apply {{a b} {
+            lassign [[$a getInst] getLocation] ax ay
+            lassign [[$b getInst] getLocation] bx by
+            expr {($ax + $ay) - ($bx + $by)}
+        }}] $loads] 0]
+        lassign [[$seed getInst] getLocation] sx sy
+        set near {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$distance <= $reach} { lappend near [list $distance $iterm] }
+        }
+        set group [lmap entry [lrange [lsort -integer -index 0 $near] 0 [expr {$limit - 1}]] { lindex $entry 1 }]
+        lappend groups $group
+        set loads [lmap iterm $loads { if {$iterm in $group} continue; set iterm }]
+    }
+    return $groups
+}
+proc split_clock_leaves {limit reach_um} {
+    set reach [expr {round($reach_um * [$::block getDbUnitsPerMicron])}]
+    set copies 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            lappend loads $iterm
+            if {[regexp {^sg13g2_s?d[fl]} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+        }
+        if {$driver eq ""} continue
+        set box [$net getTermBBox]
+        set wide [expr {$leaf && ([$box dx] > $reach || [$box dy] > $reach)}]
+        if {[llength $loads] <= $limit && !$wide} continue
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} continue
+        set groups [clock_load_groups $loads $limit $reach]
+        if {[llength $groups] < 2} continue
+        set input [[$cell findITerm A] getNet]
+        set index 0
+        foreach group $groups {
+            if {[incr index] == 1} {
+                set target $net
+                set target_cell $cell
+            } else {
+                set target_cell [odb::dbInst_create $::block $master "[$cell getName]_split$index"]
+                set target [odb::dbNet_create $::block "[$net getName]_split$index"]
+                $target setSigType CLOCK
+                [$target_cell findITerm A] connect $input
+                [$target_cell findITerm X] connect $target
+                incr copies
+            }
+            set sx 0
+            set sy 0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sx $x
+                incr sy $y
+                if {$target ne $net} {
+                    $iterm disconnect
+                    $iterm connect $target
+                }
+            }
+            $target_cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $target_cell setPlacementStatus PLACED
+        }
+        puts "[$net getName]: [llength $loads] loads over [format %.0f [expr {[$box dx] / 1000.0}]] x [format %.0f [expr {[$box dy] / 1000.0}]] um, [llength $groups] buffers"
+    }
+    return $copies
+}
+puts "clock leaf buffer copies: [split_clock_leaves 8 $::env(CTS_LEAF_REACH_UM)]"
+estimate_parasitics -placement
+
 # Mean arrival at the register clock pins, at the slow corner, in ns
 proc mean_latency {latencies clock {around {}}} {
     set total 0.0
