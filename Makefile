@@ -120,10 +120,12 @@ ci-flow:
 # own checks on the final database and netlist. The own checks run whatever the verdict, and the
 # target fails if the command or any of them fails.
 FINAL_DB = $(BUILD)/9_final.odb
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures (a whole run only)
+SIGNOFF_FLAGS ?=
 .PHONY: signoff final-checks
 signoff:
 	$(MAKE) handoff
-	status=0; $(SIGNOFF) run signoff/bcfe.toml -j $(THREADS) || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/bcfe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) final-checks || status=1; exit $$status
 
 final-checks: $(FINAL_DB)
