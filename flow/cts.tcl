@@ -58,7 +58,7 @@ estimate_parasitics -placement
 # against Liberty's limit of 8. It also gave the MBIST datapath's gated clock, whose registers sit by
 # the SRAMs across the core, a leaf of 8 registers over 2,500 um, whose far pins saw 709 ps of slew at
 # the typical corner against 150. Each such buffer gets copies of itself on the same input net, one
-# for each group of at most 8 loads within a square of the given reach, placed at the group's centre,
+# for each group of at most 8 loads within the given reach of the group's first, placed at its centre,
 # so no level is added to the tree.
 proc clock_load_groups {loads limit reach} {
     set groups {}
@@ -96,8 +96,12 @@ proc split_clock_leaves {limit reach_um} {
             if {[regexp {^sg13g2_s?d[fl]} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
         }
         if {$driver eq ""} continue
-        set box [$net getTermBBox]
-        set wide [expr {$leaf && ([$box dx] > $reach || [$box dy] > $reach)}]
+        # Wide: the loads span more than twice the reach, which no group made here can do again
+        set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+        set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+        set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set wide [expr {$leaf && ($spread_x > 2 * $reach || $spread_y > 2 * $reach)}]
         if {[llength $loads] <= $limit && !$wide} continue
         set cell [$driver getInst]
         set master [$cell getMaster]
@@ -132,11 +136,18 @@ proc split_clock_leaves {limit reach_um} {
             $target_cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
             $target_cell setPlacementStatus PLACED
         }
-        puts "[$net getName]: [llength $loads] loads over [format %.0f [expr {[$box dx] / 1000.0}]] x [format %.0f [expr {[$box dy] / 1000.0}]] um, [llength $groups] buffers"
+        puts "[$net getName]: [llength $loads] loads over [format %.0f [expr {$spread_x / 1000.0}]] x [format %.0f [expr {$spread_y / 1000.0}]] um, [llength $groups] buffers"
     }
     return $copies
 }
-puts "clock leaf buffer copies: [split_clock_leaves 8 $::env(CTS_LEAF_REACH_UM)]"
+# A copy joins its original's input net, which can then be over the limit in turn: on the first run
+# with this step two parents drove 12 and 9 buffers. So the step repeats until nothing is split.
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set copies [split_clock_leaves 8 $::env(CTS_LEAF_REACH_UM)]
+    puts "clock leaf buffer copies, pass $pass: $copies"
+    if {$copies == 0} break
+}
+if {$copies != 0} { error "clock buffers still over the fanout limit after 10 passes" }
 estimate_parasitics -placement
 
 # Mean arrival at the register clock pins, at the slow corner, in ns

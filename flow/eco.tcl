@@ -82,9 +82,15 @@ slack_summary "routed"
 
 # Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
 # otherwise stay as they were, and the comparison of each net's pins below finds those nets.
-repair_design
+# Slew and capacitance get a margin, since a changed net is timed from its global route and its
+# detailed route runs longer. On the run of 7d11842 the first pass found 5 SRAM A_DOUT pins over
+# capacitance and reported none left, and sign-off found the same 5 pins (up to 84 fF against 64) on
+# nets with no buffer; setup repair, which also removes buffers, ran in between. So a second pass
+# follows it.
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
 
 slack_summary "repaired, before routing"

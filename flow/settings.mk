@@ -52,8 +52,8 @@ export MAX_UTILIZATION ?= 65
 # clock tree
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER_UM = 60
-# A leaf buffer's loads stay within a square of this side; wider leaves get a copy for each group
-CTS_LEAF_REACH_UM = 250
+# A leaf buffer's registers stay within twice this span; wider leaves get a copy for each group
+CTS_LEAF_REACH_UM = 150
 # At 100 um the core tree's mean insertion delay was 4.2 ns at the slow corner, 3.5 at 200
 CTS_BUF_DISTANCE_UM = 200
 SRAM_CLOCK_LEAD_NS = 0.65
