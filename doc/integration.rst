@@ -94,17 +94,15 @@ skew of each tree inside the block:
 .. The table below is filled from the final stage's reports/clocks_slow.txt and
    clocks_fast.txt by scripts/clock_table.py.
 
-**Not measured yet.** No whole run of the current flow has produced a final
-database. The next ``make signoff`` fills this table with
-``python3 scripts/clock_table.py build/bcfe/reports/clocks_slow.txt
-build/bcfe/reports/clocks_fast.txt`` and names its commit here.
+Measured on the final database of the release run (clean ``make signoff``
+of 86a8edc, 8 threads, ``runs/release-1.0.rst``), without derates:
 
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 clock         registers  insertion, slow (ns)  skew, slow (ns)  insertion, fast (ns)  skew, fast (ns)  SRAM clock pins, slow (ns)
 ============  =========  ====================  ===============  ====================  ===============  ==========================
-``core_clk``  n/a        n/a                   n/a              n/a                   n/a              n/a
-``axi_clk``   n/a        n/a                   n/a              n/a                   n/a              n/a
-``jtag_tck``  n/a        n/a                   n/a              n/a                   n/a              n/a
+``core_clk``  14,780     3.494                 1.103            1.592                 0.630            2.305 to 3.348
+``axi_clk``   91         3.569                 0.026            1.543                 0.021            none
+``jtag_tck``  72         0.684                 0.094            0.343                 0.041            none
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 
 Insertion is the mean over the registers of each clock's rising edge, midway

@@ -83,10 +83,12 @@ slack_summary "routed"
 # Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
 # otherwise stay as they were, and the comparison of each net's pins below finds those nets.
 # Slew and capacitance get a margin, since a changed net is timed from its global route and its
-# detailed route runs longer. On the run of 7d11842 the first pass found 5 SRAM A_DOUT pins over
-# capacitance and reported none left, and sign-off found the same 5 pins (up to 84 fF against 64) on
-# nets with no buffer; setup repair, which also removes buffers, ran in between. So a second pass
-# follows it.
+# detailed route runs longer. Setup repair also removes and resizes buffers, so a second pass
+# follows it. On the routes of the 7d11842 run the two passes left setup at -0.306 ns (TNS -2.40)
+# against -0.596 ns (TNS -8.60) with one pass and no margin (own timing of both final databases,
+# which gave sign-off's figures for the second). Neither pass mends the inner-row SRAM A_DOUT pins
+# over capacitance: each reports them repaired, and their nets keep their one distant load
+# (makeBufferedNet fails, RSZ-0075).
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
