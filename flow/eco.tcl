@@ -87,8 +87,8 @@ slack_summary "routed"
 # follows it. On the routes of the 7d11842 run the two passes left setup at -0.306 ns (TNS -2.40)
 # against -0.596 ns (TNS -8.60) with one pass and no margin (own timing of both final databases,
 # which gave sign-off's figures for the second). Neither pass mends the inner-row SRAM A_DOUT pins
-# over capacitance: each reports them repaired, and their nets keep their one distant load
-# (makeBufferedNet fails, RSZ-0075).
+# over capacitance: each reports them repaired, and their nets keep their one distant load. Why the
+# resizer leaves them was not found.
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
