@@ -238,7 +238,7 @@ Third review
 ------------
 
 These cases come from the clean sign-off run of bc47aa7 and the partial one
-of 0ab5727. The runs named are in ``runs/``.
+of 0ab5727; cases 29 to 31 from the closure runs of ``closure-2.rst``. The runs named are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ of 0ab5727. The runs named are in ``runs/``.
        capture cycle (integration notes, Scan and TAP), and shift mode
        has no hold check into the two synchronizers' first stages.
      - slack in ``shift``.
-     - passes on the partial sign-off of 68c4434
+     - passes on the partial sign-off of 68c4434 and on release 1.0
    * - 26
      - Clock pins over 150 ps of slew at the typical corner, and a clock
        buffer over the fanout limit of 8.
@@ -291,17 +291,49 @@ of 0ab5727. The runs named are in ``runs/``.
      - No ``buf_2`` in the tree, SRAM clocks through a buffer of their
        own, and tree nets chosen for them only with room under the limit.
      - clocks and electrical.
-     - open, see ``signoff/pending``
+     - clock slew passes on release 1.0 (147 ps at worst); 3 buffers over
+       the fanout limit stay open there (``signoff/pending``), and the
+       repeated leaf split of 839f7ef has not run through a whole flow
    * - 27
      - Two nets over the antenna ratio on the clean run.
      - moderate
      - The diode rounds after detailed routing and in the ECO.
      - antenna.
-     - passes on the partial sign-off of 68c4434
+     - passes on the partial sign-off of 68c4434 and on release 1.0
    * - 28
      - The ECO trims Metal5 supply straps on a new power grid.
      - minor
      - The trim's test took fill patches 0.97 um away for conflicts. The
        power grid was already clear, and the trim is gone.
      - ``closure-1.rst``, Power grid; drc and lvs.
-     - LVS passes on 68c4434, which has no trim; its DRC had not finished
+     - LVS passes on 68c4434, which has no trim; its DRC had not finished; DRC and
+       LVS pass on release 1.0
+   * - 29
+     - The ECO timed every net it created or changed with no wire
+       (EST-0027), so it left ``buf_1`` cells on 200 fF nets and read
+       -0.355 ns where sign-off found -0.677 ns.
+     - serious
+     - The global-route estimate is loaded under the extraction, so changed
+       nets are timed from their incremental global routes (59d5bec); slew
+       and capacitance are repaired with a margin, and again after setup
+       repair (839f7ef).
+     - ``closure-2.rst``; slack and electrical.
+     - release 1.0 reads -0.379 ns (32 endpoints) and 16 slew misses; open,
+       see ``signoff/pending``
+   * - 30
+     - Band paths from free-running select registers into band cell
+       registers behind their score gates lose up to 0.58 ns to skew
+       between the branches.
+     - serious
+     - Open. Raising early gated branches to the free-running mean helped
+       at the clock tree but not on the global routes, and was not taken.
+     - ``closure-2.rst``, Trials not taken; slack.
+     - open, see ``signoff/pending``
+   * - 31
+     - Inner-row SRAM ``A_DOUT`` nets over their 64 fF limit, which the
+       ECO's resizer reports repaired and leaves unbuffered.
+     - moderate
+     - Open: a buffer beside each inner-row ``A_DOUT`` pin, as the outer
+       rows have, is the next step.
+     - ``closure-2.rst``; electrical.
+     - open, see ``signoff/pending``

@@ -227,20 +227,19 @@ figure                                 value
 workload power, slow corner            68.0 mW, with the activity of the bench's workload run
                                        (all channels streaming, aligner saturated) on the final
                                        netlist. Measured by the sign-off power check on the first
-                                       whole run (e73de41) and within 2% of it on the clean run of
-                                       bc47aa7.
+                                       whole run (e73de41); 67.7 mW on the release run (86a8edc).
 1.25 times the workload power          85.0 mW
-block's own static drop                The clean run of bc47aa7 passed the sign-off drop check,
-                                       whose limit is 1.6% at the workload's own power (2% at
-                                       1.25 times). Its figure was not kept, so the block's share
-                                       and the chip mesh's are **not given yet**; the next whole
-                                       run's ``ir_drop_pct`` fills this row.
-share left for the chip mesh           2% less the block's own drop at 1.25 times the workload
+block's own static drop                0.34% on VSS (3.65 mV) and 0.30% on VDD (3.26 mV) at the
+                                       workload's power, from the six supply taps of each net with
+                                       ideal supplies: the sign-off drop check of the release run
+                                       (86a8edc), whose limit there is 1.6%. Scaled to 1.25 times
+                                       the workload (static drop goes with the current), 0.42%.
+share left for the chip mesh           about 1.58%: 2% less the block's 0.42% at 1.25 times the
+                                       workload
 =====================================  ==========================================================
 
-Until that figure exists, the chip should plan its mesh for a small share,
-because the clean run shows only that the block's drop stays within the
-whole 2%.
+The worst points sit on the ``u_raw`` stage-1 clock buffers along the east
+edge, between taps.
 
 Scan and TAP
 ------------

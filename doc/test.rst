@@ -131,23 +131,26 @@ ends a run as step 6 does.
 Evidence
 --------
 
-The latest whole run is the one in the run record *Sign-off from a clean
-checkout of bc47aa7*. On its final database and netlist:
+The latest whole run is release 1.0, a clean ``make signoff`` of 86a8edc at
+8 threads (run record *Release 1.0: sign-off from a clean checkout of
+86a8edc*). It holds both RTL changes that came after the earlier clean run
+of bc47aa7 (the TAP's falling-edge flops in test mode, 264c678, and one MBIST
+pattern flop per macro, 9911466). On its final database and netlist:
 
 - The scan shift simulation (``scripts/scan_shift_sim.py``) loaded four
-  patterns through the spreader, every chain and the compactor, 936 shift
-  cycles, and passed. With two neighbouring flops of chain 0 swapped in its
-  expectation it failed, as it must.
+  patterns through the spreader, every chain (64 chains of 233 to 234 flops,
+  14,949 flops, 2 lockup latches) and the compactor, 936 shift cycles, and
+  passed. With two neighbouring flops of chain 0 swapped in its expectation
+  it failed, as it must. ``check_scan.py`` passed, and failed with a lockup
+  latch bypassed.
 - The sign-off gate-level simulation ran every bench run on the synthesized
   and the final netlist, 24 of 24 passing. Its ``mbist`` run starts the MBIST
   while a job aligns and samples stream, expects every flag at 0, reloads the
   model and runs jobs again, and then forces ``test_mode`` during the second
   March element to see all 14 flags set.
+- Hold passed in shift mode at every corner.
 
-Two RTL changes came after that run: the TAP's falling-edge flops take the
-rising edge in test mode (264c678), and the MBIST write pattern has one flop
-per macro (9911466). No whole run has covered them yet. The partial run of
-0ab5727 checked only timing, electrical rules and antennas, and ran neither
-simulation. The committed chain order and codec equations come from that
-run's stitch at 4 threads, so they are not the ones that the scan shift
-simulation above used.
+The committed chain order (``handoff/scan_chains.txt``) is the one that this
+run's stitch wrote and its shift simulation used; the copy committed before
+it came from another global placement, and sign-off's ``rebuilt`` check
+failed on it in this run.

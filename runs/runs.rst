@@ -53,4 +53,19 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      (partial)
 2026-12-24  da36f40  sign-off    -0.677   -7.866      passes                              closure-1.rst
                      (partial)
+2026-12-24  7d11842  clock tree  +0.035   0           +0.081                              closure-2.rst
+                     (6 thr.)
+2026-12-24  7d11842  global rte  -0.285   -3.283      -0.333  0                           closure-2.rst
+2026-12-24  7d11842  ECO         -0.896   -211.818    -0.145                              closure-2.rst
+2026-12-24  7d11842  sign-off    -0.596   -8.596      passes                              closure-2.rst
+                     (partial)
+2026-12-24  839f7ef  ECO         -0.896   -211.818    -0.145                              closure-2.rst
+                     (6 thr.)
+2026-12-24  839f7ef  sign-off    -0.306   -2.403      passes                              closure-2.rst
+                     (partial)
+2026-12-24  86a8edc  placement   +0.108   0                                               release-1.0.rst
+2026-12-24  86a8edc  clock tree  +0.041   0           +0.075                              release-1.0.rst
+2026-12-24  86a8edc  global rte  -0.111   -0.503      -0.052  0                           release-1.0.rst
+2026-12-24  86a8edc  ECO         -0.831   -74.727     -0.025                              release-1.0.rst
+2026-12-24  86a8edc  sign-off    -0.379   -2.39       passes          0     2.259 mm2   release-1.0.rst
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

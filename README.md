@@ -12,26 +12,39 @@ four slices between the sensor readout (west) and the DMA (east).
 
 ![layout](runs/layout.png)
 
-Final database of the clean sign-off run of bc47aa7: segmenter green, PE row
-red, rest of the aligner blue, other named flops orange, unnamed logic and
-fill grey, macros dark grey. The pin channels between the SRAM rows carry
-wiring only.
+Final database of release 1.0, the clean sign-off run of 86a8edc:
+segmenter green, PE row red, rest of the aligner blue, other named flops
+orange, unnamed logic and fill grey, macros dark grey. The pin channels
+between the SRAM rows carry wiring only.
 
-**Status: not signed off.** The last whole `make signoff` is the clean run
-of bc47aa7 (`runs/signoff-clean.rst`), which reached a verdict in all five
-modes and passed DRC and LVS. Closure has gone on since, and its best routed
-result is a partial sign-off of 68c4434 at 8 threads (`runs/closure-1.rst`):
-every check but DRC, in a build of its own rather than from a clean checkout.
-It passes 24 checks, LVS, gate-level simulation and hold in every mode among
-them, and leaves func setup at -0.615 ns (420 endpoints, from -2.833 ns), 74
-SRAM input pins over slew, 4 over capacitance, 8 clock-gate roots over the
-fanout limit, and 28 clock pins over 150 ps of slew at the typical corner.
-Each miss stands in `signoff/pending` with its figure. The fixes made after
-that run (SRAM clocks through their own buffers, an ECO against the
-sign-off's slow-corner capacitance) were measured by a partial sign-off of
-slack, electrical and antennas on da36f40: func setup -0.677 ns on the same
-traceback path but on 89 endpoints (TNS -7.9 ns, from -68.4), hold met, and
-one antenna net left by the ECO.
+**Status: not signed off.** The last whole `make signoff` is release 1.0,
+a clean run of 86a8edc at 8 threads (`runs/release-1.0.rst`): SIGNOFF FAIL,
+25 checks passing, DRC, LVS, gate-level simulation, hold in every mode and
+the clock trees among them. Two classes stay open: func setup -0.379 ns on
+32 endpoints (TNS -2.39, band paths from free-running select registers into
+band cell registers behind their score gates), and electrical rules (16
+SRAM input pins over slew, 6 inner-row `A_DOUT` pins over capacitance, 3
+clock buffers over the fanout limit). The other four failures were
+bookkeeping: three pending rows with nothing left under them and a chain
+order committed from an earlier run; all four are mended in the commit
+that records the run. Fixes made after it (`runs/closure-2.rst`) were
+measured only on partial runs: the ECO of 839f7ef reached -0.306 ns on
+the routes of an earlier run, and the repeated clock-leaf split settles
+the fanout misses on a clock tree. Each open item stands in
+`signoff/pending` with its figure.
+
+## Release 1.0
+
+Version 1.0 is commit 86a8edc, and it is not signed off. It holds the full block (12 PEs, 14 SRAMs, scan with
+compression, MBIST through the TAP), the hand-off set that `make handoff`
+builds (listed below), the integration and test notes (`doc/integration.rst`,
+`doc/test.rst`) with the clock table and supply drop of that run, and
+`runs/signoff.csv` from its `--record`. Its open items are those of
+`signoff/pending`: func setup -0.379 ns, the electrical misses above, and
+the abstract check's `tap_out` hold at the slow corner (1.176 ns in a
+chip-level top against the block's 1.040 ns). Two mutants of that run's draw
+survive with no better test yet (`u_mbist.pattern_q[6]` stuck at 1 and the
+TCK inverter's bypass stuck at 1; `runs/release-1.0.rst`).
 
 **RTL freeze** is declared at commit ff7f612. Two RTL changes followed, each
 with its report in the commit: the TAP clock inverter (264c678) and the MBIST
@@ -45,21 +58,21 @@ report, a review or a failing test, written in its commit.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,053 cells in the synthesized netlist, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
+| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,053 cells in the synthesized netlist, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 86a8edc `runs/release-1.0.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 55.6% placed, 60.2% final (limit 65%) | 68c4434 `runs/closure-1.rst` |
-| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.102 ns, TNS 0 (8 threads) | cde6438 `runs/closure-1.rst` |
-| global routing | no overflow | 0, setup -0.279 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 68c4434, 48b4c8f `runs/closure-1.rst` |
-| detailed routing | no DRC marker | 0 routing markers on 68c4434; sign-off DRC and LVS pass on bc47aa7, LVS passes on 68c4434 and its DRC had not finished | `runs/closure-1.rst`; bc47aa7 `runs/signoff-clean.rst` |
-| setup and hold, routed | 0 at sign-off, every mode and corner | func, capture, mbist and jtag setup -0.615 ns (420 endpoints), shift setup met; hold met in every mode and corner | 68c4434 `runs/closure-1.rst` (partial sign-off) |
-| hold buffers | under 10% of cell area | 2.66% (3,684 buffers, 60,035 um2) on the final database | 68c4434 `scripts/check_targets.py`, `runs/closure-1.rst` |
-| antennas | none | 0 nets at sign-off | 68c4434 `runs/closure-1.rst` |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 68c4434 `runs/closure-1.rst` |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 68c4434 `make four-state`, `runs/closure-1.rst` |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | ir check passes | bc47aa7 `runs/signoff-clean.rst` |
-| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | `scripts/check_targets.py` |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass | `signoff run`, `runs/bench-mutants.rst` |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.3% final (limit 65%) | 86a8edc `runs/release-1.0.rst` |
+| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 86a8edc `runs/release-1.0.rst` |
+| global routing | no overflow | 0, setup -0.111 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 86a8edc `runs/release-1.0.rst`; 48b4c8f `runs/closure-1.rst` |
+| detailed routing | no DRC marker | 0 routing markers; sign-off DRC and LVS pass | 86a8edc `runs/release-1.0.rst` |
+| setup and hold, routed | 0 at sign-off, every mode and corner | func, capture, mbist and jtag setup -0.379 ns (32 endpoints, TNS -2.39), shift setup met; hold met in every mode and corner; -0.306 ns (19 endpoints) with the ECO of 839f7ef on earlier routes (partial run) | 86a8edc `runs/release-1.0.rst`; `runs/closure-2.rst` |
+| hold buffers | under 10% of cell area | 2.43% (3,356 buffers, 54,799 um2) on the final database | 86a8edc `runs/release-1.0.rst` (`scripts/check_targets.py`) |
+| antennas | none | 0 nets at sign-off | 86a8edc `runs/release-1.0.rst` |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 86a8edc `runs/release-1.0.rst` |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 86a8edc `runs/release-1.0.rst` |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.65 mV, VSS) at the workload's 67.7 mW; ir check passes | 86a8edc `runs/release-1.0.rst` |
+| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 86a8edc `runs/release-1.0.rst` (`scripts/check_targets.py`) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; five survivors printed, two of them new in this draw | 86a8edc `runs/release-1.0.rst`, `runs/bench-mutants.rst` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
@@ -128,8 +141,9 @@ exactly only at a fixed count.
 `make signoff` builds every stage from synthesis to the GDS and the hand-off
 views (detailed route, timing ECO, final database), runs `signoff run
 signoff/bcfe.toml` and then our own checks on the final database and netlist
-(`make final-checks`). It took four hours on 8 threads from a clean checkout of bc47aa7, two of
-them in the sign-off DRC.
+(`make final-checks`). On 8 threads from a clean checkout of 86a8edc the
+flow took about 2 h 20 min and sign-off 1 h 50 min, most of it in the DRC;
+sign-off alone holds about 11 GB, so leave it the machine's memory.
 
 ```
 make synth            # build/bcfe/1_synth.v and cell reports
