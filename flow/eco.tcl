@@ -4,6 +4,8 @@ source flow/setup.tcl
 source flow/liberty.tcl
 set reports $build/reports
 file mkdir $reports
+set output $::env(ECO_OUTPUT)
+set eco_name [file rootname [file tail $output]]
 
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -45,6 +47,101 @@ proc snapshot {} {
         dict set nets [$net getName] [lsort $pins]
     }
     return [list $instances $nets]
+}
+
+# SRAM pins still near their Liberty limits
+# repair_design leaves some SRAM nets over their limits: on the release 1.0 run, inner-row A_DOUT
+# nets with one load 300 um away (90.7 fF against 64), which it reports repaired, and a buf_1 that it
+# made to drive six A_BIST_DIN pins and two distant buffers (0.879 ns against 0.595). Such a net gets
+# a buffer just off the macro's pin edge, as flow/sram_pins.tcl gives the outer rows before placement:
+# one after an output pin, or one for the macro's own input pins on the net. The stub is kept from
+# repair, which would otherwise take the buffer out again.
+proc macro_pin_limits {liberty} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $text]} {
+        error "$liberty: capacitance unit is not 1 pF"
+    }
+    set limits {}
+    set name ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(?:bus|pin)\s*\(\s*"?([A-Za-z_0-9]+)"?\s*\)} $line -> group]} { set name $group }
+        if {$name ne "" && [regexp {^\s*max_transition\s*:\s*"?([0-9.eE+-]+)"?} $line -> value]} {
+            dict set limits $name transition $value
+        }
+        if {$name ne "" && [regexp {^\s*max_capacitance\s*:\s*"?([0-9.eE+-]+)"?} $line -> value]} {
+            dict set limits $name capacitance [expr {$value * 1e-12}]
+        }
+    }
+    return $limits
+}
+set sram_limits {}
+foreach macro $::env(MACROS) { dict set sram_limits $macro [macro_pin_limits [macro_liberty $macro]] }
+set sram_stubs {}
+
+proc constant_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc buffer_sram_pins {} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set row_height [expr {[[[lindex [$::block getRows] 0] getSite] getHeight] / double($dbu)}]
+    set standoff [expr {$::env(MACRO_HALO_UM) + $row_height}]
+    set keep [expr {1.0 - $::env(ECO_ELECTRICAL_MARGIN) / 100.0}]
+    set scene [sta::find_scene slow]
+    set outputs 0
+    set inputs 0
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::sram_limits $master]} continue
+        set limits [dict get $::sram_limits $master]
+        set box [$inst getBBox]
+        set direction [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+        set edge [expr {([$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]) / double($dbu)}]
+        set y [expr {$edge + $direction * $standoff}]
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set name [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || [$net isSpecial] || [string match *CLK $name] || [constant_net $net]} continue
+            set group [regsub {\[\d+\]$} $name ""]
+            set pin [sta::find_pin "[$inst getName]/$name"]
+            set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+            if {[$iterm isOutputSignal]} {
+                if {![dict exists $limits $group capacitance]} continue
+                set load [sta::Net_capacitance [sta::find_net [$net getName]] $scene max]
+                if {$load <= $keep * [dict get $limits $group capacitance]} continue
+                insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+                    -buffer_name sram_eco_buffer -net_name sram_eco_stub
+                lappend ::sram_stubs [[$iterm getNet] getName]
+                incr outputs
+            } else {
+                if {![dict exists $limits $group transition]} continue
+                if {[get_property $pin slew_max] <= $keep * [dict get $limits $group transition]} continue
+                dict lappend loads [$net getName] [list $pin $x]
+            }
+        }
+        dict for {net_name pins} $loads {
+            set xs [lmap pin $pins {lindex $pin 1}]
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+            # every pin of this macro on the net, not only the slow ones
+            set terms {}
+            foreach iterm [[$::block findNet $net_name] getITerms] {
+                if {[$iterm getInst] eq $inst} { lappend terms [[$iterm getMTerm] getName] }
+            }
+            set load_pins [lmap term $terms {sta::find_pin "[$inst getName]/$term"}]
+            insert_buffer -load_pins $load_pins -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+                -buffer_name sram_eco_buffer -net_name sram_eco_stub
+            lappend ::sram_stubs [[[$inst findITerm [lindex $terms 0]] getNet] getName]
+            incr inputs
+        }
+    }
+    puts "SRAM pin buffers: $outputs after outputs, $inputs before inputs"
+    foreach name $::sram_stubs { set_dont_touch [sta::find_net $name] }
 }
 
 remove_fillers
@@ -90,9 +187,15 @@ slack_summary "routed"
 # over capacitance: each reports them repaired, and their nets keep their one distant load. Why the
 # resizer leaves them was not found.
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+buffer_sram_pins
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+buffer_sram_pins
+# The second electrical pass put setup back from +0.115 to below -0.3 ns on the routes of the release
+# 1.0 run (before hold repair), so setup is repaired once more
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
+slack_summary "electrical and setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
 
 slack_summary "repaired, before routing"
@@ -141,7 +244,7 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc route {reports} {
     detailed_route \
         -droute_end_iter $::env(DROUTE_END_ITERATION) \
-        -output_drc $reports/eco_drc.rpt \
+        -output_drc $reports/${::eco_name}_drc.rpt \
         -verbose 1
 }
 route $reports
@@ -156,9 +259,9 @@ foreach blockage [$block getBlockages] {
 
 # Antennas: the changed nets, and what the detailed-routing stage left. The diodes' nets get new
 # routes in the same way, since repair_antennas reroutes them.
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-    set violations [check_antennas -report_file $reports/eco_antenna_$round.rpt]
-    puts "antenna violations after the ECO's routing, round $round: $violations"
+for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
+    set violations [check_antennas -report_file $reports/${::eco_name}_antenna_$pass.rpt]
+    puts "antenna violations after the ECO's routing, round $pass: $violations"
     if {$violations == 0} break
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     detailed_placement
@@ -192,11 +295,11 @@ proc larger_cell {master} {
     }
     return $best
 }
-set violations [check_antennas -report_file $reports/eco_antenna_gates.rpt]
+set violations [check_antennas -report_file $reports/${eco_name}_antenna_gates.rpt]
 if {$violations > 0} {
     global_route -start_incremental
     set resized {}
-    dict for {name master} [antenna_gates $reports/eco_antenna_gates.rpt] {
+    dict for {name master} [antenna_gates $reports/${eco_name}_antenna_gates.rpt] {
         set inst [$block findInst $name]
         set larger [larger_cell $master]
         if {$inst eq "NULL" || $larger eq ""} {
@@ -231,7 +334,7 @@ if {$violations > 0} {
 
 filler_placement $fillers
 global_connect
-set violations [check_antennas -report_file $reports/eco_antenna.rpt]
+set violations [check_antennas -report_file $reports/${eco_name}_antenna.rpt]
 puts "antenna violations after the ECO: $violations"
 report_design_area
-write_db $build/8_eco.odb
+write_db $output
