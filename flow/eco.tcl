@@ -144,8 +144,59 @@ proc buffer_sram_pins {} {
     foreach name $::sram_stubs { set_dont_touch [sta::find_net $name] }
 }
 
+# Useful skew for the last setup misses
+# The band cell registers behind their score gates are clocked up to 0.7 ns before the free-running
+# select registers that feed them (release 1.0: 3.44 against 4.17 ns at the slow corner), since the
+# tree builder balances gated branches only coarsely, and every setup miss of that run ended on such a
+# register with 0.47 ns or more to spare on its own outputs. Each leaf net's failing registers get
+# clock buffers in series, one at a time, until they meet the ECO's setup margin or their outputs keep
+# only twice that margin. The hold repair below takes up what the later clock costs.
+set skew_buffer_limit 6
+proc worst_slack_of {pins} {
+    set slack 1e9
+    foreach pin $pins { set slack [expr {min($slack, [get_property $pin slack_max])}] }
+    return $slack
+}
+proc skew_setup_captures {} {
+    set margin $::env(ECO_SETUP_MARGIN_NS)
+    set groups {}
+    foreach data_pin [all_registers -edge_triggered -data_pins] {
+        if {[get_property $data_pin slack_max] >= $margin} continue
+        set inst [get_cells -of_objects $data_pin]
+        set clock_pin ""
+        set outputs {}
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin is_register_clock]} { set clock_pin $pin }
+            if {[get_property $pin direction] eq "output"} { lappend outputs $pin }
+        }
+        if {$clock_pin eq "" || ![llength $outputs]} continue
+        dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $data_pin $outputs]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set buffers 0
+    dict for {net registers} $groups {
+        set clock_pins [lmap register $registers {lindex $register 0}]
+        set data_pins [lmap register $registers {lindex $register 1}]
+        set output_pins [concat {*}[lmap register $registers {lindex $register 2}]]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $clock_pins 0]]] getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set before [worst_slack_of $data_pins]
+        set count 0
+        while {[worst_slack_of $data_pins] < $margin && [worst_slack_of $output_pins] > 2 * $margin && $count < $::skew_buffer_limit} {
+            insert_buffer -load_pins $clock_pins -buffer_cell sg13g2_buf_4 -location $location \
+                -buffer_name skew_buffer -net_name skew_net
+            incr count
+        }
+        puts [format "skew: %d registers on %s, %d buffers, capture slack %.3f to %.3f ns, launch slack %.3f ns" \
+            [llength $clock_pins] $net $count $before [worst_slack_of $data_pins] [worst_slack_of $output_pins]]
+        incr buffers $count
+    }
+    puts "skew: $buffers clock buffers"
+}
+
 remove_fillers
 set before [snapshot]
+
 global_route -start_incremental
 
 # Parasitics
@@ -190,6 +241,8 @@ repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_
 buffer_sram_pins
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
+slack_summary "setup repair"
+skew_setup_captures
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 buffer_sram_pins
 # The second electrical pass put setup back from +0.115 to below -0.3 ns on the routes of the release

@@ -44,16 +44,11 @@ handoff: $(HANDOFF_VIEWS)
 $(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl $(SETUP) -- THREADS=$(THREADS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
 	  ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_ROUTE_ROUNDS=$(ANTENNA_ROUTE_ROUNDS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
-# The ECO runs twice: the first round repairs against the detailed routes, the second against the
-# routes of the first round's changes, which its own estimate could not see
-ECO_STAMP_INPUTS = flow/eco.tcl flow/liberty.tcl flow/spef_corner.py $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
-  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) \
-  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) \
-  EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast)
-$(BUILD)/eco1.stamp: $(BUILD)/8_droute.odb FORCE
-	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
-$(BUILD)/eco.stamp: $(BUILD)/8_eco1.odb FORCE
-	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
+$(BUILD)/eco.stamp: $(BUILD)/8_droute.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/liberty.tcl flow/spef_corner.py $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
+	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) \
+	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) \
+	  EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast)
 $(BUILD)/final.stamp: $(BUILD)/8_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/liberty.tcl $(SETUP)
 
@@ -62,8 +57,6 @@ $(BUILD)/8_droute.odb: $(BUILD)/droute.stamp
 
 $(BUILD)/8_droute.spef: $(BUILD)/8_droute.odb flow/extract.tcl
 	time EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
-$(BUILD)/8_eco1.spef: $(BUILD)/8_eco1.odb flow/extract.tcl
-	time EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_eco1_extract.log
 
 # The kit's extraction rules are nominal only, and sign-off times the slow corner with 1.12 times
 # their capacitance and the fast corner with 0.88. The ECO repairs against the same.
@@ -71,17 +64,10 @@ EXTRACTION_SCALE_slow = 1.12
 EXTRACTION_SCALE_fast = 0.88
 $(BUILD)/8_droute_%.spef: $(BUILD)/8_droute.spef flow/spef_corner.py
 	$(PYTHON) flow/spef_corner.py $< $@ --scale $(EXTRACTION_SCALE_$*)
-$(BUILD)/8_eco1_%.spef: $(BUILD)/8_eco1.spef flow/spef_corner.py
-	$(PYTHON) flow/spef_corner.py $< $@ --scale $(EXTRACTION_SCALE_$*)
 
-ECO_RUN = EXTRACTION_SCALE_SLOW=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_FAST=$(EXTRACTION_SCALE_fast) $(OPENROAD) flow/eco.tcl
-$(BUILD)/8_eco1.odb: $(BUILD)/eco1.stamp $(BUILD)/8_droute_slow.spef $(BUILD)/8_droute_fast.spef
-	time ECO_INPUT=$(BUILD)/8_droute.odb ECO_OUTPUT=$@ ECO_SPEF_SLOW=$(BUILD)/8_droute_slow.spef ECO_SPEF_FAST=$(BUILD)/8_droute_fast.spef \
-	  $(ECO_RUN) 2>&1 | tee $(LOGS)/8_eco1.log
-	@$(UNMATCHED) $(LOGS)/8_eco1.log
-$(BUILD)/8_eco.odb: $(BUILD)/eco.stamp $(BUILD)/8_eco1_slow.spef $(BUILD)/8_eco1_fast.spef
-	time ECO_INPUT=$(BUILD)/8_eco1.odb ECO_OUTPUT=$@ ECO_SPEF_SLOW=$(BUILD)/8_eco1_slow.spef ECO_SPEF_FAST=$(BUILD)/8_eco1_fast.spef \
-	  $(ECO_RUN) 2>&1 | tee $(LOGS)/8_eco.log
+$(BUILD)/8_eco.odb: $(BUILD)/eco.stamp $(BUILD)/8_droute_slow.spef $(BUILD)/8_droute_fast.spef
+	time ECO_INPUT=$(BUILD)/8_droute.odb ECO_OUTPUT=$@ EXTRACTION_SCALE_SLOW=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_FAST=$(EXTRACTION_SCALE_fast) \
+	  ECO_SPEF_SLOW=$(BUILD)/8_droute_slow.spef ECO_SPEF_FAST=$(BUILD)/8_droute_fast.spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 	@$(UNMATCHED) $(LOGS)/8_eco.log
 
 $(BUILD)/9_final.odb: $(BUILD)/final.stamp
