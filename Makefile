@@ -136,7 +136,7 @@ final-checks: $(FINAL_DB)
 	time $(PYTHON) scripts/scan_shift_sim.py $(FINAL_DB) --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) --work $(SCAN_SIM)-final
 	! $(PYTHON) scripts/scan_shift_sim.py $(FINAL_DB) --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) --work $(SCAN_SIM)-final-selftest --swap 0
 	$(MAKE) four-state four-state-selftest FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(FOUR_STATE)/9_final.v"
-	$(MAKE) check-targets check-targets-selftest TARGETS_DB=$(FINAL_DB) TARGETS_LOG="$(LOGS)/8_eco.log"
+	$(MAKE) check-targets check-targets-selftest TARGETS_DB=$(FINAL_DB) TARGETS_LOG="$(LOGS)/8_skew.log"
 	$(MAKE) check-abstract check-abstract-selftest
 
 clean:

@@ -199,58 +199,71 @@ set before [snapshot]
 
 global_route -start_incremental
 
-# Parasitics
-# A net that the repairs below create or change loses its extracted parasitics. With nothing else
-# loaded the resizer timed such nets with no wire at all (EST-0027): on da36f40 it left buf_1 cells on
-# nets of 200 fF and more (a 600 um SRAM A_DIN net among them), and the repaired -0.355 ns read
-# -0.677 ns at sign-off. So the global routes' estimate comes first, which makes the resizer estimate
-# each changed net from its incremental global route, and the extraction then replaces the estimate on
-# every net that it holds. Layer capacitance takes the extraction's scale for each corner.
-set rc [open $platform/setRC.tcl]
-set rc_lines [split [read $rc] \n]
-close $rc
-set scaled 0
-foreach corner {slow fast} {
-    set scale $::env(EXTRACTION_SCALE_[string toupper $corner])
-    foreach line $rc_lines {
-        if {[regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
-            set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$scale * $c}]
-            incr scaled
+# The repair step repairs slew, capacitance, setup and hold against the detailed routes. The skew
+# step follows it on its extracted routes and only moves capture clocks and repairs hold: repair_design
+# on an ECO's output stopped with RSZ-0074 on nets whose pins lie outside their stored global routes,
+# so this step loads no global-route estimate, and its few new nets (short clock leaves and hold
+# buffers) are timed without wire until sign-off extracts them.
+if {$::env(ECO_STEP) eq "skew"} {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    slack_summary "routed"
+    skew_setup_captures
+    slack_summary "skew"
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
+} else {
+    # Parasitics
+    # A net that the repairs below create or change loses its extracted parasitics. With nothing else
+    # loaded the resizer timed such nets with no wire at all (EST-0027): on da36f40 it left buf_1 cells on
+    # nets of 200 fF and more (a 600 um SRAM A_DIN net among them), and the repaired -0.355 ns read
+    # -0.677 ns at sign-off. So the global routes' estimate comes first, which makes the resizer estimate
+    # each changed net from its incremental global route, and the extraction then replaces the estimate on
+    # every net that it holds. Layer capacitance takes the extraction's scale for each corner.
+    set rc [open $platform/setRC.tcl]
+    set rc_lines [split [read $rc] \n]
+    close $rc
+    set scaled 0
+    foreach corner {slow fast} {
+        set scale $::env(EXTRACTION_SCALE_[string toupper $corner])
+        foreach line $rc_lines {
+            if {[regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$scale * $c}]
+                incr scaled
+            }
         }
     }
+    # Metal1 to Metal5 at both corners
+    if {$scaled != 10} { error "setRC.tcl gave $scaled layer settings for two corners, not 10" }
+    estimate_parasitics -global_routing
+    slack_summary "global-route estimate"
+    # Parasitics of the routed wires, extracted by flow/extract.tcl in a session of its own
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    slack_summary "routed"
+
+    # Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
+    # otherwise stay as they were, and the comparison of each net's pins below finds those nets.
+    # Slew and capacitance get a margin, since a changed net is timed from its global route and its
+    # detailed route runs longer. Setup repair also removes and resizes buffers, so a second pass
+    # follows it. On the routes of the 7d11842 run the two passes left setup at -0.306 ns (TNS -2.40)
+    # against -0.596 ns (TNS -8.60) with one pass and no margin (own timing of both final databases,
+    # which gave sign-off's figures for the second). Neither pass mends the inner-row SRAM A_DOUT pins
+    # over capacitance: each reports them repaired, and their nets keep their one distant load. Why the
+    # resizer leaves them was not found.
+    repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+    buffer_sram_pins
+
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
+    slack_summary "setup repair"
+    skew_setup_captures
+    repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+    buffer_sram_pins
+    # The second electrical pass put setup back from +0.115 to below -0.3 ns on the routes of the release
+    # 1.0 run (before hold repair), so setup is repaired once more
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
+    slack_summary "electrical and setup repair"
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
 }
-# Metal1 to Metal5 at both corners
-if {$scaled != 10} { error "setRC.tcl gave $scaled layer settings for two corners, not 10" }
-estimate_parasitics -global_routing
-slack_summary "global-route estimate"
-# Parasitics of the routed wires, extracted by flow/extract.tcl in a session of its own
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-slack_summary "routed"
-
-# Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
-# otherwise stay as they were, and the comparison of each net's pins below finds those nets.
-# Slew and capacitance get a margin, since a changed net is timed from its global route and its
-# detailed route runs longer. Setup repair also removes and resizes buffers, so a second pass
-# follows it. On the routes of the 7d11842 run the two passes left setup at -0.306 ns (TNS -2.40)
-# against -0.596 ns (TNS -8.60) with one pass and no margin (own timing of both final databases,
-# which gave sign-off's figures for the second). Neither pass mends the inner-row SRAM A_DOUT pins
-# over capacitance: each reports them repaired, and their nets keep their one distant load. Why the
-# resizer leaves them was not found.
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
-buffer_sram_pins
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
-slack_summary "setup repair"
-skew_setup_captures
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
-buffer_sram_pins
-# The second electrical pass put setup back from +0.115 to below -0.3 ns on the routes of the release
-# 1.0 run (before hold repair), so setup is repaired once more
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
-slack_summary "electrical and setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
-
 slack_summary "repaired, before routing"
 
 # New and resized cells go to legal places; the others stay put

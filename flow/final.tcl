@@ -12,7 +12,7 @@ file mkdir $handoff $reports
 
 # Database, DEF, netlists and LEF abstract
 if {$step eq "database"} {
-    load_stage $build/8_eco.odb
+    load_stage $build/8_skew.odb
     set design [[ord::get_db_block] getName]
 
     write_db $build/9_final.odb

@@ -25,9 +25,10 @@ ECO_ANTENNA_ROUNDS ?= 4
 
 export ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUTE_ROUNDS DROUTE_END_ITERATION SDC_DIR ECO_SETUP_MARGIN_NS ECO_SETUP_PASSES ECO_ANTENNA_ROUNDS ECO_ELECTRICAL_MARGIN
 
-.PHONY: droute eco final views gds handoff check-abstract check-abstract-selftest
+.PHONY: droute eco skew final views gds handoff check-abstract check-abstract-selftest
 droute: $(BUILD)/8_droute.odb
 eco: $(BUILD)/8_eco.odb
+skew: $(BUILD)/8_skew.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 
@@ -44,12 +45,16 @@ handoff: $(HANDOFF_VIEWS)
 $(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl $(SETUP) -- THREADS=$(THREADS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
 	  ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_ROUTE_ROUNDS=$(ANTENNA_ROUTE_ROUNDS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
+# The ECO repairs on the detailed routes, then moves capture clocks on the routes of its own changes
+ECO_STAMP_INPUTS = flow/eco.tcl flow/liberty.tcl flow/spef_corner.py $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
+  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) \
+  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) \
+  EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast)
 $(BUILD)/eco.stamp: $(BUILD)/8_droute.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/liberty.tcl flow/spef_corner.py $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
-	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) \
-	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) \
-	  EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast)
-$(BUILD)/final.stamp: $(BUILD)/8_eco.odb FORCE
+	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
+$(BUILD)/skew.stamp: $(BUILD)/8_eco.odb FORCE
+	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
+$(BUILD)/final.stamp: $(BUILD)/8_skew.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/liberty.tcl $(SETUP)
 
 $(BUILD)/8_droute.odb: $(BUILD)/droute.stamp
@@ -57,6 +62,8 @@ $(BUILD)/8_droute.odb: $(BUILD)/droute.stamp
 
 $(BUILD)/8_droute.spef: $(BUILD)/8_droute.odb flow/extract.tcl
 	time EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
+$(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb flow/extract.tcl
+	time EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_eco_extract.log
 
 # The kit's extraction rules are nominal only, and sign-off times the slow corner with 1.12 times
 # their capacitance and the fast corner with 0.88. The ECO repairs against the same.
@@ -64,11 +71,18 @@ EXTRACTION_SCALE_slow = 1.12
 EXTRACTION_SCALE_fast = 0.88
 $(BUILD)/8_droute_%.spef: $(BUILD)/8_droute.spef flow/spef_corner.py
 	$(PYTHON) flow/spef_corner.py $< $@ --scale $(EXTRACTION_SCALE_$*)
+$(BUILD)/8_eco_%.spef: $(BUILD)/8_eco.spef flow/spef_corner.py
+	$(PYTHON) flow/spef_corner.py $< $@ --scale $(EXTRACTION_SCALE_$*)
 
+ECO_RUN = EXTRACTION_SCALE_SLOW=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_FAST=$(EXTRACTION_SCALE_fast) $(OPENROAD) flow/eco.tcl
 $(BUILD)/8_eco.odb: $(BUILD)/eco.stamp $(BUILD)/8_droute_slow.spef $(BUILD)/8_droute_fast.spef
-	time ECO_INPUT=$(BUILD)/8_droute.odb ECO_OUTPUT=$@ EXTRACTION_SCALE_SLOW=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_FAST=$(EXTRACTION_SCALE_fast) \
-	  ECO_SPEF_SLOW=$(BUILD)/8_droute_slow.spef ECO_SPEF_FAST=$(BUILD)/8_droute_fast.spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+	time ECO_STEP=repair ECO_INPUT=$(BUILD)/8_droute.odb ECO_OUTPUT=$@ ECO_SPEF_SLOW=$(BUILD)/8_droute_slow.spef ECO_SPEF_FAST=$(BUILD)/8_droute_fast.spef \
+	  $(ECO_RUN) 2>&1 | tee $(LOGS)/8_eco.log
 	@$(UNMATCHED) $(LOGS)/8_eco.log
+$(BUILD)/8_skew.odb: $(BUILD)/skew.stamp $(BUILD)/8_eco_slow.spef $(BUILD)/8_eco_fast.spef
+	time ECO_STEP=skew ECO_INPUT=$(BUILD)/8_eco.odb ECO_OUTPUT=$@ ECO_SPEF_SLOW=$(BUILD)/8_eco_slow.spef ECO_SPEF_FAST=$(BUILD)/8_eco_fast.spef \
+	  $(ECO_RUN) 2>&1 | tee $(LOGS)/8_skew.log
+	@$(UNMATCHED) $(LOGS)/8_skew.log
 
 $(BUILD)/9_final.odb: $(BUILD)/final.stamp
 	time FINAL_STEP=database $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final.log
