@@ -199,4 +199,6 @@ loaded again, and the chunk is invalid.
 
 In ``test_mode`` the reset synchronizers are bypassed, every SRAM wrapper's
 output register takes the wrapper's write data in place of the macro output,
-and ``scan_en`` enables every clock gate.
+and ``scan_en`` enables every clock gate. During the March the BIST write data
+carries the word of each operation, which for a read is the word that it
+expects, and keeps it until the next operation.
