@@ -58,3 +58,90 @@ Survivors left, with the reason they stay:
   draw). Not analysed beyond reading: it appears to move one idle cycle.
 - ``in_matrix`` stuck at 1 in one PE (control draw): cells outside the matrix
   then compute a score. Not proved harmless.
+
+MBIST pattern hold and TDO edge
+-------------------------------
+
+Run: ``signoff run signoff/bcfe.toml --only bench,mutants -j 4`` on a023654
+(release 1.0) and again on bf75d66, which holds the new checks. The mutant
+check passed on a023654 but printed two survivors that the draw of release
+1.0 had added:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 376 s
+           note: survivor 17 (all): rtl/bcfe_mbist.sv:267: u_mbist.pattern_q[6] stuck at 1 in 'pattern_q <= {MACROS{write_next ? element_next[0] : !element_next[0]}};', in the logic of u_mbist.pattern_q (Yosys's $mux, pin A, bit 6 of 14)
+           note: survivor 27 (all): rtl/bcfe_clock_invert.sv:9: u_tap.u_tck_invert.bypass stuck at 1 at pin B of u_tap.u_tck_invert.u_xnor
+
+Mutant 17 sits on the hold arm of the pattern register's load enable, so
+``u_pm2`` gets all ones on ``A_BIST_DIN`` whenever the register does not
+load. During the March it loads in every cycle, so the change first shows in
+the idle cycle after the last read (element 5, address 0). The macro ignores
+its write data there, and the mutant can only be seen in ``test_mode``, where
+the wrapper's output register takes the write data and the compare of the
+last read sees that idle cycle. The bench's ``test_mode`` run covered
+element 1 only, where each read is followed by a write and every flag sets
+anyway.
+
+Mutant 27 makes TDO, the instruction latch and the run bit change on the
+rising edge of TCK. The bench sampled TDO at the falling edge, ahead of that
+edge's update, and a rising-edge TDO shows the same bits there, so no data
+changed. A tester strobes TDO before the rising edge, where the bits are one
+shift late.
+
+We added two checks (the RTL is unchanged):
+
+- ``tap_cycle`` takes TDO 1 ns before the rising edge of TCK, and a monitor
+  fails every change of ``jtag_tdo`` that does not fall on a falling edge of
+  TCK, with TRST and ``test_mode`` excepted.
+- A third MBIST run in the ``mbist`` test raises ``test_mode`` 4,700 cycles
+  after the run bit (inside element 5, which only reads) and drops it 600
+  cycles later, after the March has ended, and expects every flag at 0.
+
+The second check needs a rule that the interface did not give, so
+``doc/interface.rst`` now says that the BIST write data carries the word of
+each operation, the expected word for a read, and keeps it until the next
+operation.
+
+Each check was proved on a copy of the RTL with the mutation planted, built
+with the mutant flow's Verilator command and run alone:
+
+::
+
+   bcfe_mbist.sv, pattern_q:   end else begin pattern_q[6] <= 1'b1; end    (after the load branch)
+   bcfe_tap.sv, u_tck_invert:  .bypass (1'b1)
+
+   +test=mbist  ERROR cycle 125121: MBIST fail flags 00000001000000, expected 00000000000000
+                BENCH FAIL 1 errors, first: MBIST fail flags 00000001000000, expected 00000000000000
+   +test=tap    ERROR cycle 37: jtag_tdo changed 25.0 ns after the falling edge of jtag_tck
+                ERROR cycle 231: after TRST: IDCODE 379fc002
+                BENCH FAIL 122 errors, first: jtag_tdo changed 25.0 ns after the falling edge of jtag_tck
+
+Both runs pass with the bench of a023654 on the same copies, and every one of
+the 12 runs passes with the new bench on the unchanged RTL. Our first plant
+of mutant 17 put the stuck bit on the read operations' data instead of the
+hold arm. A ``test_mode`` window that ended inside element 5 caught that one
+but not the real mutant, which survived the first run of the new bench. The
+window now runs past the end of the March and catches both.
+
+::
+
+   PASS  bench        17 of 17 items passed, 40 s
+   PASS  mutants      2 of 2 items passed, 322 s
+           note: survivor 24 (all): rtl/bcfe_clock_gate.sv:10: u_aln.u_band.u_row.g_unit[0].u_pe.g_cell[0].g_used.u_event_gate.clk inverted at pin CLK of u_aln.u_band.u_row.g_unit[7].u_pe.g_cell[1].g_used.u_score_gate.u_icg
+           note: survivor 96 (control): rtl/bcfe_aligner.sv:457: '~band_active' stuck at 1, in the logic of u_aln.front_idle
+           note: survivor 107 (control): rtl/bcfe_pe.sv:160: u_aln.u_band.u_row.g_unit[7].u_pe.in_matrix stuck at 1
+   SIGNOFF PARTIAL bcfe (not signed off): 2 passed; not run: lock, design, coverage, gatesim, ...
+
+==================  ================  ================
+commit              all (bar 85%)     control (bar 70%)
+==================  ================  ================
+a023654             27 of 30, 90%     18 of 20, 90%
+bf75d66             29 of 30, 96.7%   18 of 20, 90%
+==================  ================  ================
+
+The three survivors left are the ones listed above for the earlier draw, and
+96 and 107 are still not analysed beyond reading. The RTL simulation time of
+the 12 runs went from 15.3 s to 16.5 s. Coverage and the gate-level runs were
+not run on bf75d66, so the new MBIST run and the TDO monitor have not yet run
+on a netlist or from a random start.
