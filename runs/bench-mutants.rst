@@ -63,7 +63,7 @@ MBIST pattern hold and TDO edge
 -------------------------------
 
 Run: ``signoff run signoff/bcfe.toml --only bench,mutants -j 4`` on a023654
-(release 1.0) and again on bf75d66, which holds the new checks. The mutant
+(release 1.0) and again on b62763c, which holds the new checks. The mutant
 check passed on a023654 but printed two survivors that the draw of release
 1.0 had added:
 
@@ -137,11 +137,14 @@ window now runs past the end of the March and catches both.
 commit              all (bar 85%)     control (bar 70%)
 ==================  ================  ================
 a023654             27 of 30, 90%     18 of 20, 90%
-bf75d66             29 of 30, 96.7%   18 of 20, 90%
+b62763c             29 of 30, 96.7%   18 of 20, 90%
 ==================  ================  ================
 
 The three survivors left are the ones listed above for the earlier draw, and
 96 and 107 are still not analysed beyond reading. The RTL simulation time of
-the 12 runs went from 15.3 s to 16.5 s. Coverage and the gate-level runs were
-not run on bf75d66, so the new MBIST run and the TDO monitor have not yet run
-on a netlist or from a random start.
+the 12 runs went from 15.3 s to 16.5 s. The gate-level runs of the new bench
+on the netlists of release 1.0 pass (``signoff run signoff/bcfe.toml --only
+gatesim -j 2``, bench of b62763c, ``PASS gatesim 24 of 24 items passed,
+1876 s``), so the TDO monitor holds with the netlists' clock trees.
+Coverage was not run on b62763c, and the bench has not run from a random
+start.
