@@ -148,10 +148,15 @@ proc buffer_sram_pins {} {
 # The band cell registers behind their score gates are clocked up to 0.7 ns before the free-running
 # select registers that feed them (release 1.0: 3.44 against 4.17 ns at the slow corner), since the
 # tree builder balances gated branches only coarsely, and every setup miss of that run ended on such a
-# register with 0.47 ns or more to spare on its own outputs. Each leaf net's failing registers get
-# clock buffers in series, one at a time, until they meet the ECO's setup margin or their outputs keep
-# only twice that margin. The hold repair below takes up what the later clock costs.
+# register, most with 0.47 ns or more to spare on their own outputs. Each leaf net's registers under
+# the setup margin get clock buffers in series, one at a time, while their outputs keep more slack
+# than their inputs by two buffer delays (0.11 to 0.12 ns each for a buf_4 on a small leaf at the slow
+# corner), so a buffer always raises the worse of the two. A register whose outputs limit it makes
+# the endpoints behind them the worse ones, so the step repeats. The hold repair below takes up what
+# the later clocks cost.
 set skew_buffer_limit 6
+set skew_step_ns 0.12
+set skew_passes 4
 proc worst_slack_of {pins} {
     set slack 1e9
     foreach pin $pins { set slack [expr {min($slack, [get_property $pin slack_max])}] }
@@ -182,7 +187,8 @@ proc skew_setup_captures {} {
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         set before [worst_slack_of $data_pins]
         set count 0
-        while {[worst_slack_of $data_pins] < $margin && [worst_slack_of $output_pins] > 2 * $margin && $count < $::skew_buffer_limit} {
+        while {[worst_slack_of $data_pins] < $margin && $count < $::skew_buffer_limit
+               && [worst_slack_of $output_pins] > [worst_slack_of $data_pins] + 2 * $::skew_step_ns} {
             insert_buffer -load_pins $clock_pins -buffer_cell sg13g2_buf_4 -location $location \
                 -buffer_name skew_buffer -net_name skew_net
             incr count
@@ -192,6 +198,12 @@ proc skew_setup_captures {} {
         incr buffers $count
     }
     puts "skew: $buffers clock buffers"
+    return $buffers
+}
+proc skew_setup {} {
+    for {set pass 1} {$pass <= $::skew_passes} {incr pass} {
+        if {[skew_setup_captures] == 0} break
+    }
 }
 
 remove_fillers
@@ -208,7 +220,7 @@ if {$::env(ECO_STEP) eq "skew"} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     slack_summary "routed"
-    skew_setup_captures
+    skew_setup
     slack_summary "skew"
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
 } else {
@@ -255,7 +267,7 @@ if {$::env(ECO_STEP) eq "skew"} {
 
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
     slack_summary "setup repair"
-    skew_setup_captures
+    skew_setup
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
     buffer_sram_pins
     # The second electrical pass put setup back from +0.115 to below -0.3 ns on the routes of the release
