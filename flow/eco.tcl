@@ -222,6 +222,9 @@ if {$::env(ECO_STEP) eq "skew"} {
     slack_summary "routed"
     skew_setup
     slack_summary "skew"
+    # SRAM nets that rerouting took over the limits, from their extracted wires (u_pm0 A_DOUT[28] at
+    # 64.21 fF against 64 on the release 1.0 routes after the repair step)
+    buffer_sram_pins
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
 } else {
     # Parasitics
