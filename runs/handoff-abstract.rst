@@ -85,3 +85,42 @@ Not run
 
 The GDS, netlists, SPEF and ``make handoff`` as a whole, which need a routed
 final database. The figures above must be taken again on the next whole run.
+
+Cause of the ``tap_out`` hold difference
+----------------------------------------
+
+Release 1.0 failed the check at the slow corner on ``tap_out`` hold only:
+1.176 ns in the top against the block's 1.040 ns. The cause was looked for on
+the clock-tree database of the clean run of 69997fb (8 threads, 2026-12-24),
+in two sessions built as the final stage's corner and Liberty sessions, with
+``estimate_parasitics -placement`` in place of the extracted SPEF and no
+derates, at the slow corner. Both gave ``jtag_tdo`` a hold slack of 1.037 ns.
+The earliest and latest paths from TCK's falling edge to the pin are the same
+cells; they part at the TAP's clock inverter, ``u_tap.u_tck_invert.u_xnor``
+(``sg13g2_xnor2_1``, with ``test_mode`` at 0 by case analysis)::
+
+   early: 0.1313 ns slew  u_tck_invert.u_xnor/Y ... 1.8768 v jtag_tdo (in the Liberty session)
+   late:  0.2712 ns slew  u_tck_invert.u_xnor/Y ... 1.9790 ^ jtag_tdo
+
+The delay through the xnor is 0.2419 ns on both paths, but OpenSTA gives its
+output twice the slew on the late path, and the clock buffer, the TDO flop
+and the output buffers behind it add the difference up. ``write_timing_model``
+keeps the latest arrival, so the view's fall arc at the top's 20 fF load reads
+about 1.96 ns against the earliest 1.877 ns: the top's hold is 0.085 ns too
+good at this stage, and it was 0.136 ns on the routed database of release 1.0,
+over the tolerance of 0.12 ns. Disabling the xnor's default (unconditional)
+arcs with ``sta_cond_default_arcs_enabled 0`` in the Liberty session changed
+nothing (late slew 0.2706 ns).
+
+The probe ``tests/cases/clock_invert_slew.tcl`` shows it on two kit cells
+alone (``sta``, slow corner, 18 fF on the clock net)::
+
+   clock_invert_xnor  clock pin slew rise min 0.1501 max 0.3070 ns, arrival rise min 25.3507 max 25.3507 ns
+   clock_invert_mux   clock pin slew rise min 0.1494 max 0.1496 ns, arrival rise min 25.3442 max 25.3442 ns
+
+An inverter with a ``sg13g2_mux2_1`` (test mode on the select) gives the
+same clock arrival with one slew, so the earliest and latest TDO arrivals
+meet and the view's single arc serves both checks. That is the fix: a
+change of the kit cells in ``bcfe_clock_invert`` and of the case-analysis pin
+in the flow constraints. It changes the netlist and needs a whole run; it
+was not made in the run of 69997fb.
