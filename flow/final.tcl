@@ -68,6 +68,11 @@ set design [[ord::get_db_block] getName]
 # write_timing_model counts a clock port's driving cell into every arc of that clock, and the chip
 # brings its own tree to the port. The view is therefore written from the functional constraints with
 # the clock ports' set_driving_cell left out.
+# With extracted parasitics loaded, it also counts the constraints' output load (set_load 0.020) into
+# every clock-to-output arc and then adds the chip's load to that, so the top read each output 0.07 to
+# 0.10 ns late at the slow corner (release 1.1 database, ``runs/handoff-abstract.rst``). A set_load
+# given after the delays are first computed does not undo it, so the loads are left out while the
+# constraints are read.
 if {$step eq "liberty"} {
     read_spef $handoff/${design}_$corner.spef
     set ::clock_tree_built 1
@@ -80,9 +85,13 @@ if {$step eq "liberty"} {
         }]
         if {[llength $ports]} { sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports }
     }
+    rename set_load sdc_set_load
+    proc set_load {args} {}
     read_sdc $sdc_dir/func.sdc
     rename set_driving_cell {}
     rename sdc_set_driving_cell set_driving_cell
+    rename set_load {}
+    rename sdc_set_load set_load
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
 

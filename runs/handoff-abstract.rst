@@ -86,41 +86,76 @@ Not run
 The GDS, netlists, SPEF and ``make handoff`` as a whole, which need a routed
 final database. The figures above must be taken again on the next whole run.
 
-Cause of the ``tap_out`` hold difference
-----------------------------------------
+Causes of the ``tap_out`` hold difference
+-----------------------------------------
 
 Release 1.0 failed the check at the slow corner on ``tap_out`` hold only:
-1.176 ns in the top against the block's 1.040 ns. The cause was looked for on
-the clock-tree database of the clean run of 69997fb (8 threads, 2026-12-24),
+1.176 ns in the top against the block's 1.040 ns. The final-checks of
+release 1.1 (clean run of 69997fb, ``release-1.1.rst``) failed the same way,
+1.1897 ns against 1.0503 ns, and their table showed that every output
+interface, not only TDO, read late in the top, at both corners::
+
+   interface check       block        top difference     (slow)
+   raw_out   setup      2.5853     2.4880    -0.0973
+   raw_out   hold       0.4740     0.5618    +0.0878
+   dma_out   setup      1.9079     1.8427    -0.0652
+   axi_out   setup      6.0977     6.0105    -0.0872
+   tap_out   setup     22.2871    22.1943    -0.0928
+   tap_out   hold       1.0503     1.1897    +0.1394
+
+The inputs agreed within 21 ps. Two causes were found.
+
+Output load counted twice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``raw_out_data[23]`` the block's latest rise arrives at 4.0463 ns with
+22.6 fF on the pin (the constraints' 20 fF and 2.6 fF of wire), while the
+view's table gives 4.0391 ns at its first index, 1 fF: the view already holds
+the constraints' load, and the top adds its own 20 fF to it. A two-cell block
+in ``sta`` (a flop and a ``buf_1`` into an output with a hand-written SPEF of
+2.6 fF) did the same: with the 20 fF ``set_load`` in the session the top's
+setup slack was 49.4379 ns against the block's 49.5292 ns; a ``set_load 0``
+just before ``write_timing_model`` changed nothing in the view, and with no
+output load in the session the top read 49.5293 ns. Without the SPEF, block
+and top agreed. The final stage's Liberty session now reads the functional
+constraints with ``set_load`` left out, as it leaves out the clock ports'
+drivers.
+
+Tried on the final database of release 1.1 (the fixed Liberty session of
+``flow/final.tcl``, run by hand on that database and its SPEF for each corner,
+and ``scripts/check_abstract.tcl`` against the run's own port figures), the
+check passes at both corners; the largest differences left are ``tap_out``
+hold, +0.0559 ns at slow and +0.0209 ns at fast, and every other interface is
+within 0.021 ns. The self-test's damaged copy of the new slow view fails on
+``raw_out`` setup (0.6638 ns against 2.5853 ns), as it must.
+
+TAP clock inverter
+~~~~~~~~~~~~~~~~~~
+
+What is left at ``tap_out`` hold comes from the TAP's clock inverter,
+``u_tap.u_tck_invert.u_xnor`` (``sg13g2_xnor2_1``, with ``test_mode`` at 0 by
+case analysis). It was looked for on the clock-tree database of the same run,
 in two sessions built as the final stage's corner and Liberty sessions, with
-``estimate_parasitics -placement`` in place of the extracted SPEF and no
-derates, at the slow corner. Both gave ``jtag_tdo`` a hold slack of 1.037 ns.
-The earliest and latest paths from TCK's falling edge to the pin are the same
-cells; they part at the TAP's clock inverter, ``u_tap.u_tck_invert.u_xnor``
-(``sg13g2_xnor2_1``, with ``test_mode`` at 0 by case analysis)::
+``estimate_parasitics -placement`` in place of the SPEF and no derates, at
+the slow corner. The earliest and latest paths from TCK's falling edge to
+``jtag_tdo`` are the same cells; they part at the xnor::
 
    early: 0.1313 ns slew  u_tck_invert.u_xnor/Y ... 1.8768 v jtag_tdo (in the Liberty session)
    late:  0.2712 ns slew  u_tck_invert.u_xnor/Y ... 1.9790 ^ jtag_tdo
 
 The delay through the xnor is 0.2419 ns on both paths, but OpenSTA gives its
 output twice the slew on the late path, and the clock buffer, the TDO flop
-and the output buffers behind it add the difference up. ``write_timing_model``
-keeps the latest arrival, so the view's fall arc at the top's 20 fF load reads
-about 1.96 ns against the earliest 1.877 ns: the top's hold is 0.085 ns too
-good at this stage, and it was 0.136 ns on the routed database of release 1.0,
-over the tolerance of 0.12 ns. Disabling the xnor's default (unconditional)
-arcs with ``sta_cond_default_arcs_enabled 0`` in the Liberty session changed
-nothing (late slew 0.2706 ns).
-
-The probe ``tests/cases/clock_invert_slew.tcl`` shows it on two kit cells
-alone (``sta``, slow corner, 18 fF on the clock net)::
+and the output buffers behind it carry the difference on. The view keeps the
+latest arrival only, so the top's TDO hold reads the late path. Disabling the
+xnor's default (unconditional) arcs with ``sta_cond_default_arcs_enabled 0``
+changed nothing (late slew 0.2706 ns). The probe
+``tests/cases/clock_invert_slew.tcl`` shows it on two kit cells alone
+(``sta``, slow corner, 18 fF on the clock net)::
 
    clock_invert_xnor  clock pin slew rise min 0.1501 max 0.3070 ns, arrival rise min 25.3507 max 25.3507 ns
    clock_invert_mux   clock pin slew rise min 0.1494 max 0.1496 ns, arrival rise min 25.3442 max 25.3442 ns
 
-An inverter with a ``sg13g2_mux2_1`` (test mode on the select) gives the
-same clock arrival with one slew, so the earliest and latest TDO arrivals
-meet and the view's single arc serves both checks. That is the fix: a
-change of the kit cells in ``bcfe_clock_invert`` and of the case-analysis pin
-in the flow constraints. It changes the netlist and needs a whole run; it
-was not made in the run of 69997fb.
+An inverter with a ``sg13g2_mux2_1`` (test mode on the select) gives the same
+arrival with one slew. Changing the cells of ``bcfe_clock_invert`` changes
+the netlist and needs a whole run; it was not made, and the 0.056 ns it
+leaves is within the tolerance.
