@@ -176,38 +176,9 @@ proc port_registers {} {
         if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
     }
     set registers {}
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
         if {[sta::object_type $pin] ne "Pin"} continue
         dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    # get_fanin -startpoints_only crashed here (signal 11 in Sta::findFaninPins), so the output side
-    # walks the database back from each output port through combinational cells to the registers
-    set front {}
-    foreach port $outputs {
-        set bterm [$::block findBTerm [get_full_name $port]]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "port_registers: no net on output port [get_full_name $port]" }
-        lappend front [$bterm getNet]
-    }
-    set seen {}
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                set name [$inst getName]
-                if {[dict exists $seen $name]} continue
-                dict set seen $name 1
-                if {[regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} {
-                    dict set registers $name 1
-                    continue
-                }
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
-                }
-            }
-        }
-        set front $next
     }
     if {[dict size $registers] < 100} { error "port_registers found [dict size $registers] registers, fewer than the ports need" }
     return $registers
