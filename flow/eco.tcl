@@ -162,34 +162,12 @@ proc worst_slack_of {pins} {
     foreach pin $pins { set slack [expr {min($slack, [get_property $pin slack_max])}] }
     return $slack
 }
-# Registers that take a data input port or drive a data output port. Sign-off bounds their clock
-# arrivals to 0.5 ns around each clock's mean over them (port_skew), and on the clean run of 69997fb the
-# step had put four loader-queue registers behind skew buffers, the latest 0.502 ns after that mean.
-# The step leaves them alone. Clock, reset, scan and test ports are not data ports.
-proc port_registers {} {
-    set inputs {}
-    set outputs {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        if {$name in {core_clk axi_clk jtag_tck core_rst_n axi_rst_n jtag_trst_n scan_en test_mode}
-            || [string match scan_in* $name] || [string match scan_out* $name]} continue
-        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
-    }
-    set registers {}
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
-        if {[sta::object_type $pin] ne "Pin"} continue
-        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    if {[dict size $registers] < 100} { error "port_registers found [dict size $registers] registers, fewer than the ports need" }
-    return $registers
-}
 proc skew_setup_captures {} {
     set margin $::env(ECO_SETUP_MARGIN_NS)
     set groups {}
     foreach data_pin [all_registers -edge_triggered -data_pins] {
         if {[get_property $data_pin slack_max] >= $margin} continue
         set inst [get_cells -of_objects $data_pin]
-        if {[dict exists $::port_registers [get_full_name $inst]]} continue
         set clock_pin ""
         set outputs {}
         foreach pin [get_pins -of_objects $inst] {
@@ -223,8 +201,6 @@ proc skew_setup_captures {} {
     return $buffers
 }
 proc skew_setup {} {
-    set ::port_registers [port_registers]
-    puts "skew: [dict size $::port_registers] port registers left alone"
     for {set pass 1} {$pass <= $::skew_passes} {incr pass} {
         if {[skew_setup_captures] == 0} break
     }
