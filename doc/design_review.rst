@@ -238,7 +238,10 @@ Third review
 ------------
 
 These cases come from the clean sign-off run of bc47aa7 and the partial one
-of 0ab5727; cases 29 to 31 from the closure runs of ``closure-2.rst``. The runs named are in ``runs/``.
+of 0ab5727; cases 29 to 31 from the closure runs of ``closure-2.rst``, and
+cases 32 to 34 from the closure trials of ``closure-3.rst`` and the release 1.1
+run (``release-1.1.rst``, ``handoff-abstract.rst``). The runs named are in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +260,7 @@ of 0ab5727; cases 29 to 31 from the closure runs of ``closure-2.rst``. The runs 
      - serious
      - ABC maps to a 4.0 ns delay target, which the new size limit allows.
      - ``closure-1.rst``, Mapping; slack in every mode.
-     - open, see ``signoff/pending``
+     - passes on release 1.1 (clean ``make signoff`` of 69997fb, ``release-1.1.rst``)
    * - 23
      - Setup passes at placement and is lost on the clock tree and the
        global routes, so repair works against figures that do not hold.
@@ -265,7 +268,7 @@ of 0ab5727; cases 29 to 31 from the closure runs of ``closure-2.rst``. The runs 
      - Level balancing across the clock gates, 200 um between tree
        buffers, and a repair round on the global routes.
      - ``closure-1.rst``, Clock tree and Global routes.
-     - open, see ``signoff/pending``
+     - passes on release 1.1 (clean ``make signoff`` of 69997fb, ``release-1.1.rst``)
    * - 24
      - Outer-row SRAM pins reach the band through long channel wires:
        slew up to 3.4 ns at ``A_DIN`` and 386 fF at ``A_DOUT``.
@@ -273,7 +276,7 @@ of 0ab5727; cases 29 to 31 from the closure runs of ``closure-2.rst``. The runs 
      - A buffer beside every outer-row pin, placed by query ahead of scan
        stitching, with the stub kept from repair.
      - ``closure-1.rst``, Outer-row SRAM pins; electrical.
-     - open, see ``signoff/pending``
+     - passes on release 1.1 (clean ``make signoff`` of 69997fb, ``release-1.1.rst``)
    * - 25
      - The MBIST run bit launches on the rising edge of TCK in test mode,
        and shift mode times its capture into the ``core_clk``
@@ -318,22 +321,60 @@ of 0ab5727; cases 29 to 31 from the closure runs of ``closure-2.rst``. The runs 
        and capacitance are repaired with a margin, and again after setup
        repair (839f7ef).
      - ``closure-2.rst``; slack and electrical.
-     - release 1.0 reads -0.379 ns (32 endpoints) and 16 slew misses; open,
-       see ``signoff/pending``
+     - release 1.0 reads -0.379 ns (32 endpoints) and 16 slew misses;
+       passes on release 1.1 (clean ``make signoff`` of 69997fb, ``release-1.1.rst``)
    * - 30
      - Band paths from free-running select registers into band cell
        registers behind their score gates lose up to 0.58 ns to skew
        between the branches.
      - serious
-     - Open. Raising early gated branches to the free-running mean helped
-       at the clock tree but not on the global routes, and was not taken.
-     - ``closure-2.rst``, Trials not taken; slack.
-     - open, see ``signoff/pending``
+     - Raising early gated branches to the free-running mean helped at the
+       clock tree but not on the global routes, and was not taken. The
+       ECO's skew step now delays the capture clocks of the last misses
+       behind leaf buffers, measured on the extracted routes of the repair
+       step (b6bd4c3; 147 buffers in release 1.1).
+     - ``closure-2.rst``, Trials not taken; ``closure-3.rst``; slack.
+     - passes on release 1.1 (clean ``make signoff`` of 69997fb, ``release-1.1.rst``)
    * - 31
      - Inner-row SRAM ``A_DOUT`` nets over their 64 fF limit, which the
        ECO's resizer reports repaired and leaves unbuffered.
      - moderate
-     - Open: a buffer beside each inner-row ``A_DOUT`` pin, as the outer
-       rows have, is the next step.
-     - ``closure-2.rst``; electrical.
-     - open, see ``signoff/pending``
+     - Every SRAM pin still over 90% of its Liberty slew or capacitance
+       limit after repair gets a ``buf_4`` off the pin edge, in the repair
+       step and again in the skew step (81d30e7, d5cb782).
+     - ``closure-3.rst``; electrical.
+     - passes on release 1.1 (clean ``make signoff`` of 69997fb, ``release-1.1.rst``)
+   * - 32
+     - The Liberty views read every output 0.07 to 0.10 ns late at the slow
+       corner (0.035 at fast): with extracted parasitics loaded,
+       ``write_timing_model`` counts the constraints' 20 fF output load into
+       each clock-to-output arc, and the chip adds its own load on top. It
+       made the abstract check fail on ``tap_out`` hold.
+     - serious
+     - The Liberty session reads the constraints without ``set_load``
+       (d94dbfb).
+     - ``handoff-abstract.rst``, Output load counted twice;
+       ``make check-abstract``.
+     - the abstract check passes at both corners on the release 1.1
+       database with the fixed views (``make handoff final-checks`` of
+       d94dbfb on a copy of that run's build); not yet from a whole run
+   * - 33
+     - The TAP's clock inverter is an ``sg13g2_xnor2_1``, whose output
+       OpenSTA gives about twice the slew on the latest path as on the
+       earliest; the view keeps one TDO arrival, so the chip's TDO hold
+       reads 0.056 ns better than the block's at slow.
+     - minor
+     - Open: an inverter and a ``sg13g2_mux2_1`` give one slew
+       (``tests/cases/clock_invert_slew.tcl``); it changes the netlist
+       and waits for a whole run.
+     - ``handoff-abstract.rst``, TAP clock inverter.
+     - open, within the abstract check's tolerance of 0.12 ns
+   * - 34
+     - A second ECO repair round on the first one's extracted routes stops
+       in ``repair_design`` with RSZ-0074 (83 nets whose pins lie outside
+       their stored global routes), also after a fresh global route.
+     - minor
+     - Not found. The ECO runs one repair round, and the skew step after
+       it loads no global-route estimate.
+     - ``closure-3.rst``, A second ECO round.
+     - open; the skew step closes what the second round was for

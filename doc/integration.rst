@@ -94,21 +94,23 @@ skew of each tree inside the block:
 .. The table below is filled from the final stage's reports/clocks_slow.txt and
    clocks_fast.txt by scripts/clock_table.py.
 
-Measured on the final database of the release run (clean ``make signoff``
-of 86a8edc, 8 threads, ``runs/release-1.0.rst``), without derates:
+Measured on the final database of release 1.1 (clean ``make signoff``
+of 69997fb, 8 threads, ``runs/release-1.1.rst``), without derates:
 
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 clock         registers  insertion, slow (ns)  skew, slow (ns)  insertion, fast (ns)  skew, fast (ns)  SRAM clock pins, slow (ns)
 ============  =========  ====================  ===============  ====================  ===============  ==========================
-``core_clk``  14,780     3.494                 1.103            1.592                 0.630            2.305 to 3.348
-``axi_clk``   91         3.569                 0.026            1.543                 0.021            none
-``jtag_tck``  72         0.684                 0.094            0.343                 0.041            none
+``core_clk``  14,780     3.508                 1.221            1.602                 0.555            2.325 to 3.427
+``axi_clk``   91         3.826                 0.048            1.646                 0.023            none
+``jtag_tck``  72         0.666                 0.031            0.329                 0.021            none
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 
 Insertion is the mean over the registers of each clock's rising edge, midway
 between the early and late arrival. Skew is the spread of those arrivals. The
 SRAM clocks are placed 0.5 to 0.8 ns ahead of the registers around them on
-purpose.
+purpose, and the ECO's skew step delays the capture clocks of its last setup
+misses behind clock buffers (147 buffers in this run), which widens the
+``core_clk`` spread.
 
 Timing views
 ~~~~~~~~~~~~
@@ -123,16 +125,21 @@ arcs is the chip's to apply. Input checks are single values taken at the slew
 of an ``sg13g2_buf_4`` driver. Each clock-to-output arc is a table in load
 built from the latest arrival at the port, so the view has no earliest
 arrival, and a hold check against the view's outputs sees the latest one.
+The views are written without the constraints' 20 fF output load, since
+``write_timing_model`` otherwise counts it into every clock-to-output arc
+under the chip's own load (0.07 to 0.10 ns at the slow corner, d94dbfb).
 
 The abstract check reads the LEF and the Liberty views into a top that holds
 only the block, sets the port budgets below and compares each interface's
 worst slack with the block's own, nominal timing at the same corner. The top's
 clocks must be propagated, because OpenSTA takes the view's insertion off
-again for an ideal clock. On the clock-tree database of e2f4af8, with
-placement parasitics, the ``core_clk`` interfaces agreed within 30 ps and the
-``axi_clk`` and ``jtag_tck`` ones within 104 ps, the largest at the hold of
-``jtag_tdo`` (run record *Abstract check on the clock-tree database of
-e2f4af8*). These are estimates until a routed final database is checked.
+again for an ideal clock. On the final database of release 1.1 with the
+views of d94dbfb, every interface agreed within 21 ps at both corners but
+the hold of ``jtag_tdo``, which the chip reads 56 ps better than the block at
+the slow corner and 21 ps at the fast: the TAP's xnor clock inverter gives
+the latest TDO path more slew than the earliest (run record *Abstract check
+on the clock-tree database of e2f4af8*, Causes of the ``tap_out`` hold
+difference). A chip should keep that much hold margin at TDO.
 
 Resets
 ------
@@ -227,14 +234,15 @@ figure                                 value
 workload power, slow corner            68.0 mW, with the activity of the bench's workload run
                                        (all channels streaming, aligner saturated) on the final
                                        netlist. Measured by the sign-off power check on the first
-                                       whole run (e73de41); 67.7 mW on the release run (86a8edc).
+                                       whole run (e73de41); 67.7 mW on release 1.0 (86a8edc) and
+                                       67.9 mW on release 1.1 (69997fb).
 1.25 times the workload power          85.0 mW
-block's own static drop                0.34% on VSS (3.65 mV) and 0.30% on VDD (3.26 mV) at the
+block's own static drop                0.34% on VSS (3.68 mV) and 0.30% on VDD (3.27 mV) at the
                                        workload's power, from the six supply taps of each net with
-                                       ideal supplies: the sign-off drop check of the release run
-                                       (86a8edc), whose limit there is 1.6%. Scaled to 1.25 times
-                                       the workload (static drop goes with the current), 0.42%.
-share left for the chip mesh           about 1.58%: 2% less the block's 0.42% at 1.25 times the
+                                       ideal supplies: the sign-off drop check of release 1.1
+                                       (69997fb), whose limit there is 1.6%. Scaled to 1.25 times
+                                       the workload (static drop goes with the current), 0.43%.
+share left for the chip mesh           about 1.57%: 2% less the block's 0.43% at 1.25 times the
                                        workload
 =====================================  ==========================================================
 
