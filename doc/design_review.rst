@@ -294,9 +294,10 @@ run (``release-1.1.rst``, ``handoff-abstract.rst``). The runs named are in
      - No ``buf_2`` in the tree, SRAM clocks through a buffer of their
        own, and tree nets chosen for them only with room under the limit.
      - clocks and electrical.
-     - clock slew passes on release 1.0 (147 ps at worst); 3 buffers over
-       the fanout limit stay open there (``signoff/pending``), and the
-       repeated leaf split of 839f7ef has not run through a whole flow
+     - clock slew passes on release 1.0 (147 ps at worst) and release 1.1;
+       the fanout limit passes on release 1.1, with the repeated leaf split
+       of 839f7ef, where ``core_clk`` port skew fails by 2 ps
+       (``signoff/pending``)
    * - 27
      - Two nets over the antenna ratio on the clean run.
      - moderate

@@ -131,11 +131,11 @@ ends a run as step 6 does.
 Evidence
 --------
 
-The latest whole run is release 1.0, a clean ``make signoff`` of 86a8edc at
-8 threads (run record *Release 1.0: sign-off from a clean checkout of
-86a8edc*). It holds both RTL changes that came after the earlier clean run
-of bc47aa7 (the TAP's falling-edge flops in test mode, 264c678, and one MBIST
-pattern flop per macro, 9911466). On its final database and netlist:
+The latest whole run is release 1.1, a clean ``make signoff`` of 69997fb at
+8 threads (run record *Release 1.1: sign-off from a clean checkout of
+69997fb*), with the same RTL as release 1.0 (86a8edc) and the bench of
+b62763c, which adds a third MBIST run and a TDO strobe check. On its final
+database and netlist:
 
 - The scan shift simulation (``scripts/scan_shift_sim.py``) loaded four
   patterns through the spreader, every chain (64 chains of 233 to 234 flops,
@@ -144,13 +144,12 @@ pattern flop per macro, 9911466). On its final database and netlist:
   it failed, as it must. ``check_scan.py`` passed, and failed with a lockup
   latch bypassed.
 - The sign-off gate-level simulation ran every bench run on the synthesized
-  and the final netlist, 24 of 24 passing. Its ``mbist`` run starts the MBIST
+  and the final netlist, 24 of 24 passing (release 1.1). Its ``mbist`` run starts the MBIST
   while a job aligns and samples stream, expects every flag at 0, reloads the
   model and runs jobs again, and then forces ``test_mode`` during the second
   March element to see all 14 flags set.
 - Hold passed in shift mode at every corner.
 
 The committed chain order (``handoff/scan_chains.txt``) is the one that this
-run's stitch wrote and its shift simulation used; the copy committed before
-it came from another global placement, and sign-off's ``rebuilt`` check
-failed on it in this run.
+run's stitch wrote and its shift simulation used, and sign-off's ``rebuilt``
+check passed on it.

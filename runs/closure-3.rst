@@ -5,8 +5,8 @@ Runs of 2026-12-24 (third session). The trials started from the detailed
 routes of release 1.0 (``8_droute.odb`` of the clean run of 86a8edc), copied
 into a build folder of their own, and ran at 8 threads. Their sign-off
 figures come from ``signoff run --only slack,electrical,antenna``, so DRC,
-LVS and the rest were not run on them. The whole run that follows them is
-recorded at the end.
+LVS and the rest were not run on them. The whole run that follows them, a
+clean run of 69997fb, is recorded in ``release-1.1.rst``.
 
 What release 1.0 left
 ---------------------

@@ -68,4 +68,20 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-24  86a8edc  global rte  -0.111   -0.503      -0.052  0                           release-1.0.rst
 2026-12-24  86a8edc  ECO         -0.831   -74.727     -0.025                              release-1.0.rst
 2026-12-24  86a8edc  sign-off    -0.379   -2.39       passes          0     2.259 mm2   release-1.0.rst
+2026-12-24  b4aabb0  ECO repair  -0.357   -3.106      +0.043                              closure-3.rst
+                     (ECO STA)
+2026-12-24  b6bd4c3  sign-off    +0.108   0           +0.064                              closure-3.rst
+                     (partial)
+2026-12-24  d5cb782  sign-off    +0.104   0           +0.066                              closure-3.rst
+                     (partial)
+2026-12-24  69997fb  placement   +0.108   0                                               release-1.1.rst
+2026-12-24  69997fb  clock tree  -0.018   -0.018      +0.075                              release-1.1.rst
+2026-12-24  69997fb  global rte  -0.092   -0.596      -0.058  0                           release-1.1.rst
+2026-12-24  69997fb  detail rte  -0.993   -85.388     -0.181            0                 release-1.1.rst
+2026-12-24  69997fb  ECO repair  -0.163   -3.926      +0.077                              release-1.1.rst
+                     (routed)
+2026-12-24  69997fb  ECO skew    +0.137   0           +0.100                              release-1.1.rst
+                     (ECO STA)
+2026-12-24  69997fb  sign-off    passes   0           passes            not               release-1.1.rst
+                                                                        done
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

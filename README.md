@@ -12,39 +12,46 @@ four slices between the sensor readout (west) and the DMA (east).
 
 ![layout](runs/layout.png)
 
-Final database of release 1.0, the clean sign-off run of 86a8edc:
+Final database of release 1.1, the clean sign-off run of 69997fb:
 segmenter green, PE row red, rest of the aligner blue, other named flops
 orange, unnamed logic and fill grey, macros dark grey. The pin channels
 between the SRAM rows carry wiring only.
 
-**Status: not signed off.** The last whole `make signoff` is release 1.0,
-a clean run of 86a8edc at 8 threads (`runs/release-1.0.rst`): SIGNOFF FAIL,
-25 checks passing, DRC, LVS, gate-level simulation, hold in every mode and
-the clock trees among them. Two classes stay open: func setup -0.379 ns on
-32 endpoints (TNS -2.39, band paths from free-running select registers into
-band cell registers behind their score gates), and electrical rules (16
-SRAM input pins over slew, 6 inner-row `A_DOUT` pins over capacitance, 3
-clock buffers over the fanout limit). The other four failures were
-bookkeeping: three pending rows with nothing left under them and a chain
-order committed from an earlier run; all four are mended in the commit
-that records the run. Fixes made after it (`runs/closure-2.rst`) were
-measured only on partial runs: the ECO of 839f7ef reached -0.306 ns on
-the routes of an earlier run, and the repeated clock-leaf split settles
-the fanout misses on a clock tree. Each open item stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** The last whole `make signoff` is release 1.1,
+a clean run of 69997fb at 8 threads (`runs/release-1.1.rst`): SIGNOFF FAIL on one check, `clocks`. Of the
+29 checks that had printed when the session had to land, 27 passed, DRC was
+still running, and `goals`, `record`, `levels` and `faults` had not
+printed. Setup and hold pass in every mode and corner (slack 99 of 99), and
+every electrical item passes (46 of 46), SRAM pins and clock fanout
+included; the seven classes of the closure (`runs/closure-1.rst` to
+`closure-3.rst`) are closed by that run. What fails is the port skew of
+`core_clk`: 0.502 ns against the limit of 0.5 ns, on 4 of 824 port registers
+(`u_aln.u_loader.g_queue[2]` entries, behind the loader queue's clock gate),
+in func, capture, mbist and jtag at the slow corner. The ECO's skew step
+does not touch them (a trial that kept it off every port register placed
+the same 147 buffers), so the late branch comes from the clock tree; it was
+not analysed further. It stands in `signoff/pending`.
 
-## Release 1.0
+Our own checks on that run (`make final-checks`) pass, but for the abstract
+check at the slow corner, which read every output 0.07 to 0.10 ns late in a
+chip-level top: `write_timing_model` counted the constraints' output load
+into the Liberty views. The Liberty session leaves the load out since
+d94dbfb, and `make handoff final-checks` of d94dbfb on a copy of that run's
+build passed every check, the abstract check at both corners included
+(largest difference 0.056 ns, `tap_out` hold at slow; `runs/handoff-abstract.rst`).
 
-Version 1.0 is commit 86a8edc, and it is not signed off. It holds the full block (12 PEs, 14 SRAMs, scan with
+## Release 1.1
+
+Version 1.1 is commit 69997fb with the Liberty-view fix of d94dbfb, and it
+is not signed off. It holds the full block (12 PEs, 14 SRAMs, scan with
 compression, MBIST through the TAP), the hand-off set that `make handoff`
-builds (listed below), the integration and test notes (`doc/integration.rst`,
+builds (listed below; take the Liberty views from a build of d94dbfb or
+later), the integration and test notes (`doc/integration.rst`,
 `doc/test.rst`) with the clock table and supply drop of that run, and
 `runs/signoff.csv` from its `--record`. Its open items are those of
-`signoff/pending`: func setup -0.379 ns, the electrical misses above, and
-the abstract check's `tap_out` hold at the slow corner (1.176 ns in a
-chip-level top against the block's 1.040 ns). Two mutants of that run's draw
-survive with no better test yet (`u_mbist.pattern_q[6]` stuck at 1 and the
-TCK inverter's bypass stuck at 1; `runs/release-1.0.rst`).
+`signoff/pending`: the port skew above. Mutant survivors are listed in
+`runs/bench-mutants.rst`. Release 1.0 (86a8edc, `runs/release-1.0.rst`) had
+func setup at -0.379 ns and 25 electrical misses.
 
 **RTL freeze** is declared at commit ff7f612. Two RTL changes followed, each
 with its report in the commit: the TAP clock inverter (264c678) and the MBIST
@@ -58,21 +65,22 @@ report, a review or a failing test, written in its commit.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,053 cells in the synthesized netlist, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 86a8edc `runs/release-1.0.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
+| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,053 cells in the synthesized netlist, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.3% final (limit 65%) | 86a8edc `runs/release-1.0.rst` |
-| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 86a8edc `runs/release-1.0.rst` |
-| global routing | no overflow | 0, setup -0.111 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 86a8edc `runs/release-1.0.rst`; 48b4c8f `runs/closure-1.rst` |
-| detailed routing | no DRC marker | 0 routing markers; sign-off DRC and LVS pass | 86a8edc `runs/release-1.0.rst` |
-| setup and hold, routed | 0 at sign-off, every mode and corner | func, capture, mbist and jtag setup -0.379 ns (32 endpoints, TNS -2.39), shift setup met; hold met in every mode and corner; -0.306 ns (19 endpoints) with the ECO of 839f7ef on earlier routes (partial run) | 86a8edc `runs/release-1.0.rst`; `runs/closure-2.rst` |
-| hold buffers | under 10% of cell area | 2.43% (3,356 buffers, 54,799 um2) on the final database | 86a8edc `runs/release-1.0.rst` (`scripts/check_targets.py`) |
-| antennas | none | 0 nets at sign-off | 86a8edc `runs/release-1.0.rst` |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 86a8edc `runs/release-1.0.rst` |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 86a8edc `runs/release-1.0.rst` |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.65 mV, VSS) at the workload's 67.7 mW; ir check passes | 86a8edc `runs/release-1.0.rst` |
-| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 86a8edc `runs/release-1.0.rst` (`scripts/check_targets.py`) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; five survivors printed, two of them new in this draw | 86a8edc `runs/release-1.0.rst`, `runs/bench-mutants.rst` |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%) | 69997fb `runs/release-1.1.rst` |
+| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 69997fb `runs/release-1.1.rst` |
+| global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 69997fb `runs/release-1.1.rst`; 48b4c8f `runs/closure-1.rst` |
+| detailed routing | no DRC marker | 0 routing markers; sign-off LVS passes; the sign-off DRC had not finished when the run was recorded (it passed on release 1.0) | 69997fb `runs/release-1.1.rst` |
+| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99); -0.379 ns on release 1.0 | 69997fb `runs/release-1.1.rst`; 86a8edc `runs/release-1.0.rst` |
+| clock port skew | sign-off's bound of 0.5 ns around each clock's mean over its port registers | `core_clk` 0.502 ns at slow on 4 of 824 port registers (fails) | 69997fb `runs/release-1.1.rst` |
+| hold buffers | under 10% of cell area | 2.65% (3,680 buffers, 60,075 um2) on the final database | 69997fb `runs/release-1.1.rst` (`scripts/check_targets.py`) |
+| antennas | none | 0 nets at sign-off | 69997fb `runs/release-1.1.rst` |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 69997fb `runs/release-1.1.rst` |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 69997fb `runs/release-1.1.rst` |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 67.9 mW; ir check passes | 69997fb `runs/release-1.1.rst` |
+| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 69997fb `runs/release-1.1.rst` (`scripts/check_targets.py`) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; three survivors printed (24, 96, 107), all listed before | 69997fb `runs/release-1.1.rst`, `runs/bench-mutants.rst` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
@@ -141,9 +149,10 @@ exactly only at a fixed count.
 `make signoff` builds every stage from synthesis to the GDS and the hand-off
 views (detailed route, timing ECO, final database), runs `signoff run
 signoff/bcfe.toml` and then our own checks on the final database and netlist
-(`make final-checks`). On 8 threads from a clean checkout of 86a8edc the
-flow took about 2 h 20 min and sign-off 1 h 50 min, most of it in the DRC;
-sign-off alone holds about 11 GB, so leave it the machine's memory.
+(`make final-checks`). On 8 threads from a clean checkout of 69997fb the
+flow took 4 h 20 min on the machine of release 1.1 (detailed routing and
+the ECO's two steps 2 h 45 min of it) and sign-off over 2 h 10 min, most of it in
+the DRC (it had not ended then); sign-off alone holds about 11 GB, so leave it the machine's memory.
 
 ```
 make synth            # build/bcfe/1_synth.v and cell reports
