@@ -66,7 +66,7 @@ ended, so the run's last line and ``report.json`` were not read, and
          4 of 824 port registers over (the same in capture, mbist and jtag)
 
 Setup and hold pass in every mode and corner, shift included, and no slew,
-capacitance or fanout item fails: the classes of the closure issue (setup,
+capacitance or fanout item fails: the classes of miss of the closure work (setup,
 timing lost after placement, SRAM pins, hold, clock slew and fanout,
 antennas, the power grid) are closed on this run. LVS passes (the SRAMs as
 black boxes). The static drop is 0.34% on VSS (3.68 mV) and 0.30% on VDD
