@@ -162,12 +162,147 @@ proc worst_slack_of {pins} {
     foreach pin $pins { set slack [expr {min($slack, [get_property $pin slack_max])}] }
     return $slack
 }
+# Registers that take a data input port or drive a data output port. Sign-off bounds their clock
+# arrivals at every corner to 0.5 ns around each clock's mean over them (port_skew). Clock, reset, scan
+# and test ports are not data ports.
+proc port_registers {} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {core_clk axi_clk jtag_tck core_rst_n axi_rst_n jtag_trst_n scan_en test_mode}
+            || [string match scan_in* $name] || [string match scan_out* $name]} continue
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    set registers {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[sta::object_type $pin] ne "Pin"} continue
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    # get_fanin -startpoints_only crashed in this session (signal 11 in Sta::findFaninPins), so the
+    # output side walks the database back from each output port through combinational cells
+    set front {}
+    foreach port $outputs {
+        set bterm [$::block findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "port_registers: no net on output port [get_full_name $port]" }
+        lappend front [$bterm getNet]
+    }
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                if {[regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} {
+                    dict set registers $name 1
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    if {[dict size $registers] < 100} { error "port_registers found [dict size $registers] registers, fewer than the ports need" }
+    return $registers
+}
+
+# Each port register's clock pin and its clock's name
+proc port_clock_pins {} {
+    set pins {}
+    foreach name [dict keys $::port_registers] {
+        foreach iterm [[$::block findInst $name] getITerms] {
+            set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq "" || ![get_property $pin is_register_clock]} continue
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks]} { dict lappend pins [get_full_name [lindex $clocks 0]] $pin }
+        }
+    }
+    return $pins
+}
+proc port_arrival_spread {label} {
+    dict for {clock pins} [port_clock_pins] {
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts [format "$label: %s %d port registers, mean arrival %.3f ns, %.3f to %.3f ns around it" $clock [llength $pins] \
+            [expr {1e9 * $mean}] [expr {1e9 * ([tcl::mathfunc::min {*}$arrivals] - $mean)}] [expr {1e9 * ([tcl::mathfunc::max {*}$arrivals] - $mean)}]]
+    }
+}
+
+# Late gated branches of port registers
+# On the clean run of 69997fb, sign-off found four loader-queue registers 0.502 ns after the mean
+# clock arrival of the core_clk port registers (at most 0.5). The loader queues' 192 entry registers
+# are all port registers, and each queue's clock gate, a sg13g2_slgcp_1 (the kit's one size), drove
+# 0.13 pF of tree wire and buffers with a slew of 0.82 ns and a delay of 0.65 ns at the slow corner,
+# against the tree builder's estimate from placement. A port register later than the mean by more
+# than ECO_PORT_ARRIVAL_NS has its clock walked back through the tree's buffers to the first clock
+# gate, and a gate whose output slew is over ECO_GATE_SLEW_NS gets a sg13g2_buf_16 beside it that
+# drives its whole output net, so that the gate drives one short input.
+proc clock_gate_of {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?lgcp_} $master]} { return $inst }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return "" }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+proc buffer_late_port_gates {} {
+    set bound [expr {$::env(ECO_PORT_ARRIVAL_NS) * 1e-9}]
+    set slew_limit [expr {$::env(ECO_GATE_SLEW_NS) * 1e-9}]
+    set dbu [$::block getDbUnitsPerMicron]
+    set gates {}
+    set late 0
+    dict for {clock pins} [port_clock_pins] {
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        foreach pin $pins arrival $arrivals {
+            if {$arrival <= $mean + $bound} continue
+            incr late
+            set gate [clock_gate_of $pin]
+            if {$gate ne ""} { dict set gates [$gate getName] $gate }
+        }
+    }
+    set buffered 0
+    dict for {name gate} $gates {
+        set output [$gate findITerm GCLK]
+        set net [$output getNet]
+        set slew [get_property [sta::find_pin "$name/GCLK"] slew_max]
+        if {$slew <= $slew_limit} {
+            puts [format "port clocks: gate %s slew %.3f ns, left as it is" $name [expr {1e9 * $slew}]]
+            continue
+        }
+        lassign [$gate getLocation] x y
+        insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_16 \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name port_clock_buffer -net_name port_clock_net
+        puts [format "port clocks: gate %s slew %.3f ns, buffered" $name [expr {1e9 * $slew}]]
+        incr buffered
+    }
+    puts "port clocks: $late port registers late by more than $::env(ECO_PORT_ARRIVAL_NS) ns, [dict size $gates] clock gates behind them, $buffered buffered"
+}
+
 proc skew_setup_captures {} {
     set margin $::env(ECO_SETUP_MARGIN_NS)
     set groups {}
     foreach data_pin [all_registers -edge_triggered -data_pins] {
         if {[get_property $data_pin slack_max] >= $margin} continue
         set inst [get_cells -of_objects $data_pin]
+        # in the skew step, port registers keep their clocks (sign-off's port_skew)
+        if {[info exists ::port_registers] && [dict exists $::port_registers [get_full_name $inst]]} continue
         set clock_pin ""
         set outputs {}
         foreach pin [get_pins -of_objects $inst] {
@@ -220,6 +355,11 @@ if {$::env(ECO_STEP) eq "skew"} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     slack_summary "routed"
+    set ::port_registers [port_registers]
+    port_arrival_spread "port clocks, routed"
+    buffer_late_port_gates
+    port_arrival_spread "port clocks, buffered (new nets without wire)"
+    slack_summary "port clocks"
     skew_setup
     slack_summary "skew"
     # SRAM nets that rerouting took over the limits, from their extracted wires (u_pm0 A_DOUT[28] at

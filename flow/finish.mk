@@ -22,8 +22,15 @@ ECO_SETUP_PASSES ?= 20
 ECO_ELECTRICAL_MARGIN ?= 10
 # The rerouted nets brought 66 new antenna violations on one run, and each round clears about half
 ECO_ANTENNA_ROUNDS ?= 4
+# The skew step buffers the clock gate of a port register later than its clock's port-register mean by
+# more than this, at the slow corner on the extracted routes (sign-off's bound is 0.5 ns; this one is
+# measured from the clock source, and sign-off's set of port registers is a little larger)
+ECO_PORT_ARRIVAL_NS ?= 0.3
+# and only a gate whose output slew is over this
+ECO_GATE_SLEW_NS ?= 0.4
 
 export ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUTE_ROUNDS DROUTE_END_ITERATION SDC_DIR ECO_SETUP_MARGIN_NS ECO_SETUP_PASSES ECO_ANTENNA_ROUNDS ECO_ELECTRICAL_MARGIN
+export ECO_PORT_ARRIVAL_NS ECO_GATE_SLEW_NS
 
 .PHONY: droute eco skew final views gds handoff check-abstract check-abstract-selftest
 droute: $(BUILD)/8_droute.odb
@@ -53,7 +60,7 @@ ECO_STAMP_INPUTS = flow/eco.tcl flow/liberty.tcl flow/spef_corner.py $(SDC) $(SE
 $(BUILD)/eco.stamp: $(BUILD)/8_droute.odb FORCE
 	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
 $(BUILD)/skew.stamp: $(BUILD)/8_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
+	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS) ECO_PORT_ARRIVAL_NS=$(ECO_PORT_ARRIVAL_NS) ECO_GATE_SLEW_NS=$(ECO_GATE_SLEW_NS)
 $(BUILD)/final.stamp: $(BUILD)/8_skew.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/liberty.tcl $(SETUP)
 
