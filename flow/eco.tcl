@@ -175,9 +175,10 @@ proc port_registers {} {
         if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
     }
     set registers {}
+    # keyed by database name, which escapes brackets
     foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
         if {[sta::object_type $pin] ne "Pin"} continue
-        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
     # get_fanin -startpoints_only crashed in this session (signal 11 in Sta::findFaninPins), so the
     # output side walks the database back from each output port through combinational cells
@@ -212,34 +213,62 @@ proc port_registers {} {
     return $registers
 }
 
-# Each port register's clock pin and its clock's name
+# The timer's name of a database instance, whose name escapes brackets
+proc sta_name {name} { return [string map {"\\\[" "\[" "\\\]" "\]"} $name] }
+
+# Each port register's clock pin, by clock. The TAP's registers are left out: TCK is independent of the
+# core clocks, and half of its port registers take the falling edge.
+set port_skew_clocks {core_clk axi_clk}
 proc port_clock_pins {} {
     set pins {}
     foreach name [dict keys $::port_registers] {
-        foreach iterm [[$::block findInst $name] getITerms] {
-            set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
-            if {$pin eq "NULL" || $pin eq "" || ![get_property $pin is_register_clock]} continue
+        set inst [sta::find_instance [sta_name $name]]
+        if {$inst eq "NULL" || $inst eq ""} { error "port_clock_pins: no instance $name" }
+        foreach pin [get_pins -of_objects $inst] {
+            if {![get_property $pin is_register_clock]} continue
             set clocks [get_property $pin clocks]
-            if {[llength $clocks]} { dict lappend pins [get_full_name [lindex $clocks 0]] $pin }
+            if {![llength $clocks]} continue
+            set clock [get_full_name [lindex $clocks 0]]
+            if {$clock in $::port_skew_clocks} { dict lappend pins $clock $pin }
         }
     }
     return $pins
 }
+# Sign-off's mean is over all the clock's registers (on the clean run of 69997fb, 14,780 at 3.795 ns
+# for core_clk, the figure of its port_skew line), and it measures without derates; the timer's
+# arrivals here are late ones, so this step's figures read about 5% wider.
+proc clock_means {} {
+    set sums {}
+    set counts {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} continue
+        set clock [get_full_name [lindex $clocks 0]]
+        if {$clock ni $::port_skew_clocks} continue
+        if {![dict exists $sums $clock]} { dict set sums $clock 0.0 }
+        dict set sums $clock [expr {[dict get $sums $clock] + [get_property $pin arrival_max_rise]}]
+        dict incr counts $clock
+    }
+    set means {}
+    dict for {clock sum} $sums { dict set means $clock [expr {$sum / [dict get $counts $clock]}] }
+    return $means
+}
 proc port_arrival_spread {label} {
+    set means [clock_means]
     dict for {clock pins} [port_clock_pins] {
         set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        puts [format "$label: %s %d port registers, mean arrival %.3f ns, %.3f to %.3f ns around it" $clock [llength $pins] \
-            [expr {1e9 * $mean}] [expr {1e9 * ([tcl::mathfunc::min {*}$arrivals] - $mean)}] [expr {1e9 * ([tcl::mathfunc::max {*}$arrivals] - $mean)}]]
+        set mean [dict get $means $clock]
+        puts [format "$label: %s mean register clock arrival %.3f ns, its %d port registers %.3f to %.3f ns around it" $clock $mean [llength $pins] \
+            [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
     }
 }
 
 # Late gated branches of port registers
 # On the clean run of 69997fb, sign-off found four loader-queue registers 0.502 ns after the mean
-# clock arrival of the core_clk port registers (at most 0.5). The loader queues' 192 entry registers
+# clock arrival of all the core_clk registers (at most 0.5). The loader queues' 192 entry registers
 # are all port registers, and each queue's clock gate, a sg13g2_slgcp_1 (the kit's one size), drove
 # 0.13 pF of tree wire and buffers with a slew of 0.82 ns and a delay of 0.65 ns at the slow corner,
-# against the tree builder's estimate from placement. A port register later than the mean by more
+# against the tree builder's estimate from placement. A port register later than its clock's mean by more
 # than ECO_PORT_ARRIVAL_NS has its clock walked back through the tree's buffers to the first clock
 # gate, and a gate whose output slew is over ECO_GATE_SLEW_NS gets a sg13g2_buf_16 beside it that
 # drives its whole output net, so that the gate drives one short input.
@@ -261,36 +290,48 @@ proc clock_gate_of {pin} {
     return ""
 }
 proc buffer_late_port_gates {} {
-    set bound [expr {$::env(ECO_PORT_ARRIVAL_NS) * 1e-9}]
-    set slew_limit [expr {$::env(ECO_GATE_SLEW_NS) * 1e-9}]
+    # the timer's properties are in ns
+    set bound $::env(ECO_PORT_ARRIVAL_NS)
+    set slew_limit $::env(ECO_GATE_SLEW_NS)
     set dbu [$::block getDbUnitsPerMicron]
     set gates {}
     set late 0
+    set means [clock_means]
     dict for {clock pins} [port_clock_pins] {
         set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set mean [dict get $means $clock]
         foreach pin $pins arrival $arrivals {
             if {$arrival <= $mean + $bound} continue
             incr late
             set gate [clock_gate_of $pin]
-            if {$gate ne ""} { dict set gates [$gate getName] $gate }
+            if {$gate ne ""} { dict lappend gates [$gate getName] $pin }
         }
     }
     set buffered 0
-    dict for {name gate} $gates {
+    set buffered_gates {}
+    set latest {}
+    dict for {name pins} $gates {
+        dict set latest $name [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    }
+    dict for {name pins} $gates {
+        set gate [$::block findInst $name]
         set output [$gate findITerm GCLK]
         set net [$output getNet]
-        set slew [get_property [sta::find_pin "$name/GCLK"] slew_max]
+        set slew [get_property [sta::find_pin "[sta_name $name]/GCLK"] slew_max]
         if {$slew <= $slew_limit} {
-            puts [format "port clocks: gate %s slew %.3f ns, left as it is" $name [expr {1e9 * $slew}]]
+            puts [format "port clocks: gate %s slew %.3f ns, left as it is" $name $slew]
             continue
         }
         lassign [$gate getLocation] x y
         insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_16 \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name port_clock_buffer -net_name port_clock_net
-        puts [format "port clocks: gate %s slew %.3f ns, buffered" $name [expr {1e9 * $slew}]]
+        lappend buffered_gates $name $pins $slew
         incr buffered
+    }
+    foreach {name pins slew} $buffered_gates {
+        puts [format "port clocks: gate %s slew %.3f ns, buffered; its %d late port registers at %.3f ns at the latest, %.3f ns without wire on the new nets" \
+            $name $slew [llength $pins] [dict get $latest $name] [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]]
     }
     puts "port clocks: $late port registers late by more than $::env(ECO_PORT_ARRIVAL_NS) ns, [dict size $gates] clock gates behind them, $buffered buffered"
 }
@@ -302,7 +343,7 @@ proc skew_setup_captures {} {
         if {[get_property $data_pin slack_max] >= $margin} continue
         set inst [get_cells -of_objects $data_pin]
         # in the skew step, port registers keep their clocks (sign-off's port_skew)
-        if {[info exists ::port_registers] && [dict exists $::port_registers [get_full_name $inst]]} continue
+        if {[info exists ::port_registers] && [dict exists $::port_registers [[sta::sta_to_db_inst $inst] getName]]} continue
         set clock_pin ""
         set outputs {}
         foreach pin [get_pins -of_objects $inst] {
@@ -355,11 +396,9 @@ if {$::env(ECO_STEP) eq "skew"} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     slack_summary "routed"
+    # The repair step buffered the late gates; the routed figures are reported here
     set ::port_registers [port_registers]
     port_arrival_spread "port clocks, routed"
-    buffer_late_port_gates
-    port_arrival_spread "port clocks, buffered (new nets without wire)"
-    slack_summary "port clocks"
     skew_setup
     slack_summary "skew"
     # SRAM nets that rerouting took over the limits, from their extracted wires (u_pm0 A_DOUT[28] at
@@ -395,6 +434,15 @@ if {$::env(ECO_STEP) eq "skew"} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     slack_summary "routed"
+
+    # Late gated branches of port registers first, so that the repairs below time the new clocks. In
+    # this step a net that a buffer splits is estimated from its global route; in the skew step, which
+    # has no estimate, the gate's side kept its extracted 0.13 pF on a trial and read 0.1 ns later.
+    set ::port_registers [port_registers]
+    port_arrival_spread "port clocks, routed"
+    buffer_late_port_gates
+    port_arrival_spread "port clocks, buffered"
+    slack_summary "port clocks"
 
     # Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
     # otherwise stay as they were, and the comparison of each net's pins below finds those nets.

@@ -22,9 +22,9 @@ ECO_SETUP_PASSES ?= 20
 ECO_ELECTRICAL_MARGIN ?= 10
 # The rerouted nets brought 66 new antenna violations on one run, and each round clears about half
 ECO_ANTENNA_ROUNDS ?= 4
-# The skew step buffers the clock gate of a port register later than its clock's port-register mean by
-# more than this, at the slow corner on the extracted routes (sign-off's bound is 0.5 ns; this one is
-# measured from the clock source, and sign-off's set of port registers is a little larger)
+# The repair step buffers the clock gate of a port register later than the mean clock arrival of its
+# clock's registers by more than this, at the slow corner on the extracted routes (sign-off's bound is
+# 0.5 ns without derates; the ECO's arrivals carry the 5% late derate)
 ECO_PORT_ARRIVAL_NS ?= 0.3
 # and only a gate whose output slew is over this
 ECO_GATE_SLEW_NS ?= 0.4
@@ -56,11 +56,12 @@ $(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
 ECO_STAMP_INPUTS = flow/eco.tcl flow/liberty.tcl flow/spef_corner.py $(SDC) $(SETUP) -- THREADS=$(THREADS) ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
   ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) \
   ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) \
-  EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast)
+  EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast) \
+  ECO_PORT_ARRIVAL_NS=$(ECO_PORT_ARRIVAL_NS) ECO_GATE_SLEW_NS=$(ECO_GATE_SLEW_NS)
 $(BUILD)/eco.stamp: $(BUILD)/8_droute.odb FORCE
 	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
 $(BUILD)/skew.stamp: $(BUILD)/8_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS) ECO_PORT_ARRIVAL_NS=$(ECO_PORT_ARRIVAL_NS) ECO_GATE_SLEW_NS=$(ECO_GATE_SLEW_NS)
+	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
 $(BUILD)/final.stamp: $(BUILD)/8_skew.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/liberty.tcl $(SETUP)
 
