@@ -293,7 +293,6 @@ proc buffer_late_port_gates {} {
     # the timer's properties are in ns
     set bound $::env(ECO_PORT_ARRIVAL_NS)
     set slew_limit $::env(ECO_GATE_SLEW_NS)
-    set dbu [$::block getDbUnitsPerMicron]
     set gates {}
     set late 0
     set means [clock_means]
@@ -322,10 +321,20 @@ proc buffer_late_port_gates {} {
             puts [format "port clocks: gate %s slew %.3f ns, left as it is" $name $slew]
             continue
         }
-        lassign [$gate getLocation] x y
-        insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_16 \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name port_clock_buffer -net_name port_clock_net
+        # insert_buffer stopped here with signal 8 in the detailed placer (Opendp::pointOffMacro), so the
+        # buffer is made in the database: the gate drives a new net to the buffer, and the buffer drives
+        # the gate's old net, which keeps its loads, wires and extracted parasitics
+        set index 0
+        while {[$::block findInst port_clock_buffer_$index] ne "NULL" || [$::block findNet port_clock_net_$index] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] port_clock_buffer_$index]
+        set stub [odb::dbNet_create $::block port_clock_net_$index]
+        $stub setSigType CLOCK
+        $output disconnect
+        $output connect $stub
+        [$buffer findITerm A] connect $stub
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
         lappend buffered_gates $name $pins $slew
         incr buffered
     }
