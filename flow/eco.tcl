@@ -293,6 +293,7 @@ proc buffer_late_port_gates {} {
     # the timer's properties are in ns
     set bound $::env(ECO_PORT_ARRIVAL_NS)
     set slew_limit $::env(ECO_GATE_SLEW_NS)
+    set dbu [$::block getDbUnitsPerMicron]
     set gates {}
     set late 0
     set means [clock_means]
@@ -321,20 +322,10 @@ proc buffer_late_port_gates {} {
             puts [format "port clocks: gate %s slew %.3f ns, left as it is" $name $slew]
             continue
         }
-        # insert_buffer stopped here with signal 8 in the detailed placer (Opendp::pointOffMacro), so the
-        # buffer is made in the database: the gate drives a new net to the buffer, and the buffer drives
-        # the gate's old net, which keeps its loads, wires and extracted parasitics
-        set index 0
-        while {[$::block findInst port_clock_buffer_$index] ne "NULL" || [$::block findNet port_clock_net_$index] ne "NULL"} { incr index }
-        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] port_clock_buffer_$index]
-        set stub [odb::dbNet_create $::block port_clock_net_$index]
-        $stub setSigType CLOCK
-        $output disconnect
-        $output connect $stub
-        [$buffer findITerm A] connect $stub
-        [$buffer findITerm X] connect $net
-        $buffer setLocation {*}[$gate getLocation]
-        $buffer setPlacementStatus PLACED
+        lassign [$gate getLocation] x y
+        insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_16 \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name port_clock_buffer -net_name port_clock_net
         lappend buffered_gates $name $pins $slew
         incr buffered
     }
@@ -444,14 +435,8 @@ if {$::env(ECO_STEP) eq "skew"} {
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     slack_summary "routed"
 
-    # Late gated branches of port registers first, so that the repairs below time the new clocks. In
-    # this step a net that a buffer splits is estimated from its global route; in the skew step, which
-    # has no estimate, the gate's side kept its extracted 0.13 pF on a trial and read 0.1 ns later.
     set ::port_registers [port_registers]
     port_arrival_spread "port clocks, routed"
-    buffer_late_port_gates
-    port_arrival_spread "port clocks, buffered"
-    slack_summary "port clocks"
 
     # Every move is allowed: buffer removal, pin swaps and cloning move pins between nets of cells that
     # otherwise stay as they were, and the comparison of each net's pins below finds those nets.
@@ -464,6 +449,16 @@ if {$::env(ECO_STEP) eq "skew"} {
     # resizer leaves them was not found.
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
     buffer_sram_pins
+
+    # Late gated branches of port registers, ahead of the timing repairs, so that they time the new
+    # clocks. In this step a net that a buffer splits is estimated from its global route; in the skew
+    # step, which has no estimate, the gate's side kept its extracted 0.13 pF on a trial and read 0.1 ns
+    # later. insert_buffer needs the detailed placer set up by the repairs: ahead of repair_design it
+    # stopped with signal 8 (Opendp::pointOffMacro), and a buffer made in the database instead
+    # stopped repair_design with EST-0104 (inconsistent parasitics state).
+    buffer_late_port_gates
+    port_arrival_spread "port clocks, buffered"
+    slack_summary "port clocks"
 
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100
     slack_summary "setup repair"
