@@ -121,8 +121,10 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef flow/final.tcl flow/l
 	time FINAL_STEP=mode FINAL_MODE=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_sdc_$*.log
 	@$(UNMATCHED) $(LOGS)/9_sdc_$*.log
 
-$(BUILD)/9_final.gds: $(BUILD)/9_final.def flow/gds.py
-	time $(PYTHON_EXE) flow/gds.py --def $< --gds $@ 2>&1 | tee $(LOGS)/9_gds.log
+# The final database is named as well: the DEF is written by its recipe, and on a build whose final
+# database was remade, make had kept the older GDS (sign-off's LVS then found 12,698 shapes missing)
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb $(BUILD)/9_final.def flow/gds.py
+	time $(PYTHON_EXE) flow/gds.py --def $(BUILD)/9_final.def --gds $@ 2>&1 | tee $(LOGS)/9_gds.log
 
 # Abstract check: the LEF and Liberty views in a one-instance top, against the block's own port slack
 ABSTRACT_WORK = $(BUILD)/abstract_check
