@@ -379,3 +379,24 @@ run (``release-1.1.rst``, ``handoff-abstract.rst``). The runs named are in
        it loads no global-route estimate.
      - ``closure-3.rst``, A second ECO round.
      - open; the skew step closes what the second round was for
+   * - 35
+     - Loader-queue registers arrive up to 0.502 ns after the mean clock
+       arrival of ``core_clk`` at the slow corner (bound 0.5): each queue's
+       clock gate, an ``sg13g2_slgcp_1``, drives 0.13 pF of routed tree wire
+       with 0.82 ns of slew.
+     - serious
+     - The ECO's repair step buffers the clock gate of any port register
+       more than 0.3 ns after its clock's mean, with an ``sg13g2_buf_16``
+       beside the gate, ahead of its timing repairs (74b1e2f).
+     - ``closure-4.rst``; clocks.
+     - passes on the trial of 74b1e2f (release 1.1 routes, largest port
+       skew 0.454 ns, ``closure-4.rst``); the clean run of 74b1e2f had not
+       reached its sign-off at the time of writing
+   * - 36
+     - On a build whose final database was remade, ``make`` kept the older
+       GDS beside the new DEF; sign-off's LVS found it (12,698 shapes
+       missing).
+     - moderate
+     - The GDS rule names the final database as an input (705a651).
+     - ``closure-4.rst``, A stale GDS on the copied build; lvs.
+     - fixed; a clean build was never affected

@@ -84,4 +84,10 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      (ECO STA)
 2026-12-24  69997fb  sign-off    passes   0           passes            not               release-1.1.rst
                                                                         done
+2026-12-25  74b1e2f  ECO repair  +0.152   0           +0.100                              closure-4.rst
+                     (trial)
+2026-12-25  74b1e2f  ECO skew    +0.095   0           +0.100                              closure-4.rst
+                     (trial)
+2026-12-25  74b1e2f  sign-off    passes   0           passes            not               closure-4.rst
+                     (trial)                                            done
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

@@ -17,28 +17,28 @@ segmenter green, PE row red, rest of the aligner blue, other named flops
 orange, unnamed logic and fill grey, macros dark grey. The pin channels
 between the SRAM rows carry wiring only.
 
-**Status: not signed off.** The last whole `make signoff` is release 1.1,
-a clean run of 69997fb at 8 threads (`runs/release-1.1.rst`): SIGNOFF FAIL on one check, `clocks`. Of the
-29 checks that had printed when the session had to land, 27 passed, DRC was
-still running, and `goals`, `record`, `levels` and `faults` had not
-printed. Setup and hold pass in every mode and corner (slack 99 of 99), and
-every electrical item passes (46 of 46), SRAM pins and clock fanout
-included; the seven classes of the closure (`runs/closure-1.rst` to
-`closure-3.rst`) are closed by that run. What fails is the port skew of
-`core_clk`: 0.502 ns against the limit of 0.5 ns, on 4 of 824 port registers
-(`u_aln.u_loader.g_queue[2]` entries, behind the loader queue's clock gate),
-in func, capture, mbist and jtag at the slow corner. The ECO's skew step
-does not touch them (a trial that kept it off every port register placed
-the same 147 buffers), so the late branch comes from the clock tree; it was
-not analysed further. It stands in `signoff/pending`.
+**Status: not signed off.** The last whole `make signoff` with a verdict
+is release 1.1, a clean run of 69997fb at 8 threads (`runs/release-1.1.rst`):
+SIGNOFF FAIL on one check, `clocks`, the port skew of `core_clk` (0.502 ns
+against 0.5 ns on 4 of 824 port registers, the loader queues' entries).
+Every other check that printed passed there: setup and hold in every mode
+and corner (slack 99 of 99), every electrical item (46 of 46), LVS, antenna,
+IR.
 
-Our own checks on that run (`make final-checks`) pass, but for the abstract
-check at the slow corner, which read every output 0.07 to 0.10 ns late in a
-chip-level top: `write_timing_model` counted the constraints' output load
-into the Liberty views. The Liberty session leaves the load out since
-d94dbfb, and `make handoff final-checks` of d94dbfb on a copy of that run's
-build passed every check, the abstract check at both corners included
-(largest difference 0.056 ns, `tap_out` hold at slow; `runs/handoff-abstract.rst`).
+The cause was found and fixed since (`runs/closure-4.rst`): each loader
+queue's clock gate, an `sg13g2_slgcp_1`, drove 0.13 pF of routed tree wire
+with 0.82 ns of slew. The ECO's repair step now puts an `sg13g2_buf_16`
+beside the gate of any port register that arrives more than 0.3 ns after
+its clock's mean (74b1e2f). On the release 1.1 detailed routes with the ECO
+steps of 74b1e2f (a trial, not a whole run), sign-off's `clocks` check
+passes every port skew item (largest 0.454 ns, on `u_raw.stage1_data`, an
+untouched branch), and every check that printed passed, slack, electrical
+and LVS included; `make final-checks` passes there, the abstract check at
+both corners included. The trial's one failing item was the port skew row
+of `signoff/pending`, now removed, and its DRC had not finished. A clean `make signoff` of
+74b1e2f (checkout moved to 8e2019b during its ECO, which changes no stage
+input) was running when this was written; its stages up to the detailed
+routes are byte-identical to release 1.1's. `signoff/pending` is empty.
 
 ## Release 1.1
 
@@ -73,7 +73,7 @@ report, a review or a failing test, written in its commit.
 | global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 69997fb `runs/release-1.1.rst`; 48b4c8f `runs/closure-1.rst` |
 | detailed routing | no DRC marker | 0 routing markers; sign-off LVS passes; the sign-off DRC had not finished when the run was recorded (it passed on release 1.0) | 69997fb `runs/release-1.1.rst` |
 | setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99); -0.379 ns on release 1.0 | 69997fb `runs/release-1.1.rst`; 86a8edc `runs/release-1.0.rst` |
-| clock port skew | sign-off's bound of 0.5 ns around each clock's mean over its port registers | `core_clk` 0.502 ns at slow on 4 of 824 port registers (fails) | 69997fb `runs/release-1.1.rst` |
+| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | 0.454 ns at slow (`u_raw.stage1_data`), passes, on the trial; `core_clk` 0.502 ns at slow on 4 of 824 port registers (fails) on release 1.1 | 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
 | hold buffers | under 10% of cell area | 2.65% (3,680 buffers, 60,075 um2) on the final database | 69997fb `runs/release-1.1.rst` (`scripts/check_targets.py`) |
 | antennas | none | 0 nets at sign-off | 69997fb `runs/release-1.1.rst` |
 | scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 69997fb `runs/release-1.1.rst` |
