@@ -1,5 +1,5 @@
 Closure run: port skew of the loader queues
-==========================================
+===========================================
 
 Runs of 2026-12-25. The trial started from the detailed routes of release
 1.1 (``8_droute.odb`` of the clean run of 69997fb, ``release-1.1.rst``),

@@ -9,8 +9,8 @@ named in the last column has the details.
 date        commit   stage       WNS      TNS         hold    overflow  DRC   cell area   record
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================
 2026-12-22  a20e14b  synthesis                                                1.387 mm2   synth-sizing.rst
-2026-12-22  85d72c8  placement   -8.34    -14155.14   not run 71,894          1.595 mm2   place-first.rst
-                                                              (trial)         after scan
+2026-12-22  85d72c8  placement   -8.34    -14155.14   not     71,894          1.595 mm2   place-first.rst
+                                                      run     (trial)         after scan
 2026-12-23  a20e14b  placement   -3.70    -8080.70                            1.782 mm2   place-synthesis.rst
 2026-12-23  a20e14b  placement   -2.95    -7290.29                            1.720 mm2   place-synthesis.rst
 2026-12-23  a20e14b  placement   -2.60    -5706.80                            1.730 mm2   place-repair.rst
@@ -18,7 +18,8 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-23  a20e14b  placement   -1.27    -1549.18                            1.756 mm2   place-repair.rst
 2026-12-23  a20e14b  placement   -1.19    -1450.64                            1.756 mm2   place-repair.rst
 2026-12-23  ff7f612  placement   -0.415   -0.673                              1.780 mm2   place-rtl-timing.rst
-2026-12-23  000469f  global rte                        not run 2,316           2.049 mm2   cts-groute-after-rtl.rst
+2026-12-23  000469f  global rte                       not     2,316           2.049 mm2   cts-groute-after-rtl.rst
+                                                      run
 2026-12-23  ff7f612  clock tree  -0.77    -20.41      -1.37                   2.067 mm2   cts-groute-after-rtl.rst
 2026-12-23  ff7f612  global rte                        -1.37   7,760           2.067 mm2   cts-groute-after-rtl.rst
 2026-12-23  ff7f612  clock tree  -1.11    -41.99      +0.018                  2.084 mm2   groute-channels.rst
@@ -49,7 +50,7 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-24  d0b8665  global rte  -0.267   -0.677      -0.185  0                           closure-1.rst
                      (6 thr.)
 2026-12-24  68c4434  ECO         -0.432   -12.751     -0.566                              closure-1.rst
-2026-12-24  68c4434  sign-off    -0.615   -68.44      passes          0     2.256 mm2   closure-1.rst
+2026-12-24  68c4434  sign-off    -0.615   -68.44      passes            0     2.256 mm2   closure-1.rst
                      (partial)
 2026-12-24  da36f40  sign-off    -0.677   -7.866      passes                              closure-1.rst
                      (partial)
@@ -67,7 +68,7 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-24  86a8edc  clock tree  +0.041   0           +0.075                              release-1.0.rst
 2026-12-24  86a8edc  global rte  -0.111   -0.503      -0.052  0                           release-1.0.rst
 2026-12-24  86a8edc  ECO         -0.831   -74.727     -0.025                              release-1.0.rst
-2026-12-24  86a8edc  sign-off    -0.379   -2.39       passes          0     2.259 mm2   release-1.0.rst
+2026-12-24  86a8edc  sign-off    -0.379   -2.39       passes            0     2.259 mm2   release-1.0.rst
 2026-12-24  b4aabb0  ECO repair  -0.357   -3.106      +0.043                              closure-3.rst
                      (ECO STA)
 2026-12-24  b6bd4c3  sign-off    +0.108   0           +0.064                              closure-3.rst
