@@ -142,6 +142,20 @@ Clock trees of the trial's final database (``flow/final.tcl``, no derates):
 1.598 and 0.554 ns at fast; ``axi_clk`` 3.826 and 0.048, 1.646 and 0.023;
 ``jtag_tck`` 0.666 and 0.030, 0.329 and 0.021.
 
+The clean run
+-------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a checkout of 74b1e2f
+with an empty ``build/``, started at 03:04. Its checkout was moved to
+8e2019b at 06:20, during the ECO repair step: that changes the pending
+list, the records and the GDS rule of ``flow/finish.mk`` (which the running
+``make`` had read at its start) and no input of any stage. Its
+``9_final.odb`` equals the trial's byte for byte (``md5sum``), and its
+``9_final.gds`` equals the trial's record for record but for the date fields
+of the library and structure headers (own comparison of the two files'
+GDSII records, 17,290,106 records). Its sign-off command started at 07:45
+and had not ended when this was written.
+
 A stale GDS on the copied build
 -------------------------------
 

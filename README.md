@@ -37,8 +37,9 @@ and LVS included; `make final-checks` passes there, the abstract check at
 both corners included. The trial's one failing item was the port skew row
 of `signoff/pending`, now removed, and its DRC had not finished. A clean `make signoff` of
 74b1e2f (checkout moved to 8e2019b during its ECO, which changes no stage
-input) was running when this was written; its stages up to the detailed
-routes are byte-identical to release 1.1's. `signoff/pending` is empty.
+input) built a final database byte-identical to the trial's, and a GDS
+equal to it but for its date fields; its sign-off command had started and
+not ended when this was written. `signoff/pending` is empty.
 
 ## Release 1.1
 
