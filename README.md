@@ -38,8 +38,10 @@ both corners included. The trial's one failing item was the port skew row
 of `signoff/pending`, now removed, and its DRC had not finished. A clean `make signoff` of
 74b1e2f (checkout moved to 8e2019b during its ECO, which changes no stage
 input) built a final database byte-identical to the trial's, and a GDS
-equal to it but for its date fields; its sign-off command had started and
-not ended when this was written. `signoff/pending` is empty.
+equal to it but for its date fields (`runs/release-1.2.rst`). Its sign-off
+had printed 29 checks by 09:10, all passing, `clocks` (55 of 55), `slack`,
+`electrical` and `lvs` among them, with the DRC still running, so it has
+no verdict yet. `signoff/pending` is empty.
 
 ## Release 1.1
 
