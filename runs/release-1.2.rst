@@ -1,5 +1,5 @@
 Release 1.2 candidate: sign-off from a clean checkout of 74b1e2f
-===============================================================
+================================================================
 
 Run: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a checkout of
 74b1e2f with an empty ``build/``, on 2026-12-25, started at 03:04. The
