@@ -101,8 +101,7 @@ Sign-off of the trial
 trial's build, started at 05:14 (7 threads beside the clean run's 8). A
 first start at 04:49 was stopped after its LVS read a stale GDS (below).
 
-By 07:50, when this record was written for the session's landing, it had
-printed 29 checks; the DRC was still running (four of its KLayout decks:
+By 07:50 it had printed 29 checks; the DRC was still running (four of its KLayout decks:
 ``extra0`` and ``extra4`` since 05:41, ``extra3`` and ``extra5`` since
 06:51), and ``drc``, ``goals``, ``record``, ``levels`` and ``faults`` had not
 printed. What had printed::
@@ -119,6 +118,16 @@ printed. What had printed::
 Every port skew item passes. The one failing item is the stale row of
 ``signoff/pending`` in the trial's checkout (74b1e2f), which 8e2019b
 removes.
+
+The command never printed its DRC or later lines: the kernel's
+out-of-memory killer stopped its Python process (11 GB resident) at about
+08:19, while the clean run's sign-off ran beside it (``dmesg``: "Out of
+memory: Killed process 17811 (python3)"); the machine has 47 GB. Its KLayout
+decks ran on as orphans to 09:29, and their reports in ``drc/`` hold no
+item (``<item>`` counted in each ``.lyrdb``: back, front, wells and extra0
+to extra5). That is our reading of the files, not sign-off's ``drc``
+check, which did not run to its end. Two sign-off commands do not fit
+beside each other on this machine.
 
 On sign-off's table of the trial the ``core_clk`` mean is 3.785 ns over the
 14,780 registers, and the port registers (taken as above) lie from -0.417 ns
@@ -153,8 +162,8 @@ list, the records and the GDS rule of ``flow/finish.mk`` (which the running
 ``9_final.odb`` equals the trial's byte for byte (``md5sum``), and its
 ``9_final.gds`` equals the trial's record for record but for the date fields
 of the library and structure headers (own comparison of the two files'
-GDSII records, 17,290,106 records). Its sign-off command started at 07:45
-and had not ended when this was written.
+GDSII records, 17,290,106 records). Its sign-off command started at 07:45;
+see ``release-1.2.rst``.
 
 A stale GDS on the copied build
 -------------------------------

@@ -37,11 +37,13 @@ final                                           60.44% utilization, 3,699 hold b
 Verdict lines
 -------------
 
-By 09:10 the command had printed 29 checks, every one passing, and the DRC
-was running (its KLayout decks ``extra0``, ``extra2``, ``extra4`` and
-``extra5``); ``drc``, ``goals``, ``record``, ``levels`` and ``faults`` had
-not printed, so the run has no verdict yet and ``runs/signoff.csv`` is not
-renewed from it::
+By 09:35, when the session had to land, the command had printed 29
+checks, every one passing, and the DRC was still running (its KLayout decks
+``extra0``, ``extra4`` and ``extra5`` and the kit's main deck for
+``wells``); ``drc``, ``goals``, ``record``, ``levels`` and ``faults`` had
+not printed. The session ends before the command can, so this run has no
+verdict, and ``runs/signoff.csv`` is not renewed from it. What had
+printed::
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock, rebuilt, design, size, bench (17 of 17), structure, placement,
@@ -62,5 +64,10 @@ Final checks
 
 ``make final-checks THREADS=8`` was started by hand at 09:08 in the same
 checkout on the same build, beside the sign-off command (the ``make
-signoff`` target runs it again after the command). On the trial's build,
-whose final database is the same bytes, it passed (``closure-4.rst``).
+signoff`` target runs it again after the command), and passed by 09:30:
+``check_floorplan.py`` 60.4% with its three self-tests failing as they
+must; ``check_scan.py`` and the scan shift simulation through every chain
+pass and fail on their bad inputs; four-state reset passes on the RTL, the
+synthesized and the final netlist; ``check_targets.py`` 60.44%, 3,699 hold
+buffers (60,385 um2, 2.66%); the abstract check passes at both corners, and
+its self-test rejects the damaged view.

@@ -91,4 +91,8 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      (trial)
 2026-12-25  74b1e2f  sign-off    passes   0           passes            not               closure-4.rst
                      (trial)                                            done
+2026-12-25  74b1e2f  ECO skew    +0.095   0           +0.100                              release-1.2.rst
+                     (clean)
+2026-12-25  74b1e2f  sign-off    passes   0           passes            not               release-1.2.rst
+                     (clean)                                            done
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

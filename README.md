@@ -35,13 +35,16 @@ passes every port skew item (largest 0.454 ns, on `u_raw.stage1_data`, an
 untouched branch), and every check that printed passed, slack, electrical
 and LVS included; `make final-checks` passes there, the abstract check at
 both corners included. The trial's one failing item was the port skew row
-of `signoff/pending`, now removed, and its DRC had not finished. A clean `make signoff` of
+of `signoff/pending`, now removed; its sign-off process was then stopped by
+the machine's out-of-memory killer beside the clean run's, before its DRC
+verdict. A clean `make signoff` of
 74b1e2f (checkout moved to 8e2019b during its ECO, which changes no stage
 input) built a final database byte-identical to the trial's, and a GDS
 equal to it but for its date fields (`runs/release-1.2.rst`). Its sign-off
-had printed 29 checks by 09:10, all passing, `clocks` (55 of 55), `slack`,
-`electrical` and `lvs` among them, with the DRC still running, so it has
-no verdict yet. `signoff/pending` is empty.
+had printed 29 checks when the session had to land, all passing, `clocks`
+(55 of 55), `slack`, `electrical` and `lvs` among them, with the DRC still
+running, so it has no verdict; `make final-checks` passes on it. The block
+is not signed off until a whole run prints SIGNOFF PASS. `signoff/pending` is empty.
 
 ## Release 1.1
 
