@@ -241,19 +241,18 @@ words, 1,441 of them different in the mutant, and every port change was
 identical in value and time. A scratch set of 96 jobs from the reference
 model (8 segments, lopsided shapes up to 300 by 40 and shapes with one side
 under 17, penalties from zero to all ones, random event means in 30% of the
-jobs) wrote 16,298 words, 2,689 different. Both copies matched the
-model's results, and all 56,871 port changes were identical.
+jobs) wrote 16,298 words, 2,689 different. Both copies matched the model's
+results, and all 56,871 port changes were identical.
 
 The mutant is still not strictly equivalent. In ``test_mode`` every SRAM
 wrapper's output register takes the wrapper's write data, so the walk reads
 the band engine's write word instead of the buffer. In a scratch run of 24
 jobs with ``test_mode`` raised from the end of the last band to the end of
-the result,
-the RTL returned 66 result words and the mutant 88. *Production test*
-describes ``test_mode`` for scan and MBIST only, and no document says what
-the traceback write data holds between band writes, so such a result has no
-expected value. The mutant stays alive. The argument above was checked by
-these simulations only, not by a formal proof.
+the result, the RTL returned 66 result words and the mutant 88. *Production
+test* describes ``test_mode`` for scan and MBIST only, and no document says
+what the traceback write data holds between band writes, so such a result
+has no expected value. The mutant stays alive. The argument above was
+checked by these simulations only, not by a formal proof.
 
 Mutant 24
 ~~~~~~~~~
@@ -266,16 +265,17 @@ cycle, and the traceback word, packed in the cycle after the band ends. None
 of them captures in the cycle of the write, so no register in the block
 takes a different value.
 
-A bench check of when outputs change cannot see this either. A Yosys cone
-of the RTL (``read_slang``, ``proc``, ``flatten``) from every register of
-that cell, with the fanout stopped at flip-flops and latches, holds 281
-objects and no output port. The flip-flops it reaches are in PEs 6 to 8 and
-the band engine's traceback word register. In the scratch bench the
-``aligner``, ``workload`` and ``registers`` runs gave the same 96,978 port
-changes on both copies, every one after time zero at a rising edge of
-``core_clk``. On the
-netlists this register and its gate are renamed, so a gate-level check could
-only watch the ports, where nothing moves. Timing analysis is what sees the
+A bench check of when outputs change cannot see this either. A Yosys cone of
+the RTL (``read_slang``, ``proc``, ``flatten``) from every register of that
+cell, with the fanout stopped at flip-flops and latches, holds 281 objects
+and no output port. The flip-flops it reaches are in PEs 6 to 8 and the band
+engine's traceback word register. In the scratch bench the ``aligner``,
+``workload`` and ``registers`` runs gave the same 96,978 port changes on
+both copies, every one after time zero at a rising edge of ``core_clk``. The
+plant was active there: in the ``aligner`` run cell 13's score register
+changed 6,564 times, every time while ``core_clk`` was low. On the netlists
+this register and its gate are renamed, so a gate-level check could only
+watch the ports, where nothing moves. Timing analysis is what sees the
 mutant, as a half-cycle path into those registers. It stays alive.
 
 Result
