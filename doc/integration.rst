@@ -94,22 +94,22 @@ skew of each tree inside the block:
 .. The table below is filled from the final stage's reports/clocks_slow.txt and
    clocks_fast.txt by scripts/clock_table.py.
 
-Measured on the final database of release 1.1 (clean ``make signoff``
-of 69997fb, 8 threads, ``runs/release-1.1.rst``), without derates:
+Measured on the final database of release 1.2 (clean ``make signoff``
+of 531f197, 8 threads, ``runs/release-1.2.rst``), without derates:
 
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 clock         registers  insertion, slow (ns)  skew, slow (ns)  insertion, fast (ns)  skew, fast (ns)  SRAM clock pins, slow (ns)
 ============  =========  ====================  ===============  ====================  ===============  ==========================
-``core_clk``  14,780     3.508                 1.221            1.602                 0.555            2.325 to 3.427
+``core_clk``  14,780     3.500                 1.216            1.598                 0.554            2.324 to 3.428
 ``axi_clk``   91         3.826                 0.048            1.646                 0.023            none
-``jtag_tck``  72         0.666                 0.031            0.329                 0.021            none
+``jtag_tck``  72         0.666                 0.030            0.329                 0.021            none
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 
 Insertion is the mean over the registers of each clock's rising edge, midway
 between the early and late arrival. Skew is the spread of those arrivals. The
 SRAM clocks are placed 0.5 to 0.8 ns ahead of the registers around them on
 purpose, and the ECO's skew step delays the capture clocks of its last setup
-misses behind clock buffers (147 buffers in this run), which widens the
+misses behind clock buffers (163 buffers in this run), which widens the
 ``core_clk`` spread.
 
 Timing views

@@ -95,4 +95,13 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      (clean)
 2026-12-25  74b1e2f  sign-off    passes   0           passes            not               release-1.2.rst
                      (clean)                                            done
+2026-12-25  531f197  placement   +0.108   0                                               release-1.2.rst
+2026-12-25  531f197  clock tree  -0.018   -0.018      +0.075                              release-1.2.rst
+2026-12-25  531f197  global rte  -0.092   -0.596      -0.058  0                           release-1.2.rst
+2026-12-25  531f197  detail rte  -0.993   -85.388     -0.181            0                 release-1.2.rst
+2026-12-25  531f197  ECO repair  -0.192   -4.100      +0.039                              release-1.2.rst
+                     (routed)
+2026-12-25  531f197  ECO skew    +0.095   0           +0.100                              release-1.2.rst
+                     (ECO STA)
+2026-12-25  531f197  sign-off    passes   0           passes            runs              release-1.2.rst
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

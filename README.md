@@ -12,39 +12,22 @@ four slices between the sensor readout (west) and the DMA (east).
 
 ![layout](runs/layout.png)
 
-Final database of release 1.1, the clean sign-off run of 69997fb:
-segmenter green, PE row red, rest of the aligner blue, other named flops
-orange, unnamed logic and fill grey, macros dark grey. The pin channels
-between the SRAM rows carry wiring only.
+Final database of release 1.2, the clean sign-off run of 531f197 (the
+picture is the same as release 1.1's): segmenter green, PE row red, rest of
+the aligner blue, other named flops orange, unnamed logic and fill grey,
+macros dark grey. The pin channels between the SRAM rows carry wiring only.
 
-**Status: not signed off.** The last whole `make signoff` with a verdict
-is release 1.1, a clean run of 69997fb at 8 threads (`runs/release-1.1.rst`):
-SIGNOFF FAIL on one check, `clocks`, the port skew of `core_clk` (0.502 ns
-against 0.5 ns on 4 of 824 port registers, the loader queues' entries).
-Every other check that printed passed there: setup and hold in every mode
-and corner (slack 99 of 99), every electrical item (46 of 46), LVS, antenna,
-IR.
-
-The cause was found and fixed since (`runs/closure-4.rst`): each loader
-queue's clock gate, an `sg13g2_slgcp_1`, drove 0.13 pF of routed tree wire
-with 0.82 ns of slew. The ECO's repair step now puts an `sg13g2_buf_16`
-beside the gate of any port register that arrives more than 0.3 ns after
-its clock's mean (74b1e2f). On the release 1.1 detailed routes with the ECO
-steps of 74b1e2f (a trial, not a whole run), sign-off's `clocks` check
-passes every port skew item (largest 0.454 ns, on `u_raw.stage1_data`, an
-untouched branch), and every check that printed passed, slack, electrical
-and LVS included; `make final-checks` passes there, the abstract check at
-both corners included. The trial's one failing item was the port skew row
-of `signoff/pending`, now removed; its sign-off process was then stopped by
-the machine's out-of-memory killer beside the clean run's, before its DRC
-verdict. A clean `make signoff` of
-74b1e2f (checkout moved to 8e2019b during its ECO, which changes no stage
-input) built a final database byte-identical to the trial's, and a GDS
-equal to it but for its date fields (`runs/release-1.2.rst`). Its sign-off
-had printed 29 checks when the session had to land, all passing, `clocks`
-(55 of 55), `slack`, `electrical` and `lvs` among them, with the DRC still
-running, so it has no verdict; `make final-checks` passes on it. The block
-is not signed off until a whole run prints SIGNOFF PASS. `signoff/pending` is empty.
+**Status: not signed off yet.** Release 1.2 is a clean `make signoff` of
+531f197 at 8 threads (`runs/release-1.2.rst`). Its sign-off command printed
+29 checks with none failing: setup and hold in every mode and corner (slack
+99 of 99), every electrical item (46 of 46), the clock checks with the port
+skew (55 of 55), LVS, antenna, IR, gatesim (24 of 24) and mutants among
+them. When this was written its DRC was still running (every deck that had
+ended reported no marker), so the run has no verdict yet, and
+`runs/signoff.csv` is not renewed from it. `make final-checks` passes on
+it, the abstract check at both corners included. The port skew miss of
+release 1.1 is closed by the ECO's clock-gate buffers of 74b1e2f
+(`runs/closure-4.rst`). `signoff/pending` is empty.
 
 ## Release 1.1
 
@@ -74,19 +57,19 @@ report, a review or a failing test, written in its commit.
 | size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,053 cells in the synthesized netlist, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%) | 69997fb `runs/release-1.1.rst` |
-| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 69997fb `runs/release-1.1.rst` |
-| global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 69997fb `runs/release-1.1.rst`; 48b4c8f `runs/closure-1.rst` |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%) | 531f197 `runs/release-1.2.rst` |
+| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 531f197 `runs/release-1.2.rst`; 69997fb `runs/release-1.1.rst` |
+| global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 531f197 `runs/release-1.2.rst`; 48b4c8f `runs/closure-1.rst` |
 | detailed routing | no DRC marker | 0 routing markers; sign-off LVS passes; the sign-off DRC had not finished when the run was recorded (it passed on release 1.0) | 69997fb `runs/release-1.1.rst` |
-| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99); -0.379 ns on release 1.0 | 69997fb `runs/release-1.1.rst`; 86a8edc `runs/release-1.0.rst` |
-| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | 0.454 ns at slow (`u_raw.stage1_data`), passes, on the trial; `core_clk` 0.502 ns at slow on 4 of 824 port registers (fails) on release 1.1 | 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
-| hold buffers | under 10% of cell area | 2.65% (3,680 buffers, 60,075 um2) on the final database | 69997fb `runs/release-1.1.rst` (`scripts/check_targets.py`) |
-| antennas | none | 0 nets at sign-off | 69997fb `runs/release-1.1.rst` |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 69997fb `runs/release-1.1.rst` |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 69997fb `runs/release-1.1.rst` |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 67.9 mW; ir check passes | 69997fb `runs/release-1.1.rst` |
-| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 69997fb `runs/release-1.1.rst` (`scripts/check_targets.py`) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; three survivors printed (24, 96, 107), all listed before | 69997fb `runs/release-1.1.rst`, `runs/bench-mutants.rst` |
+| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99); -0.379 ns on release 1.0 | 531f197 `runs/release-1.2.rst`; 86a8edc `runs/release-1.0.rst` |
+| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55); largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 531f197 `runs/release-1.2.rst`; 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
+| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database | 531f197 `runs/release-1.2.rst` (`scripts/check_targets.py`) |
+| antennas | none | 0 nets at sign-off | 531f197 `runs/release-1.2.rst` |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 531f197 `runs/release-1.2.rst` |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 531f197 `runs/release-1.2.rst` |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 67.9 mW (release 1.1); ir check passes | 531f197 `runs/release-1.2.rst`; 69997fb `runs/release-1.1.rst` |
+| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 531f197 `runs/release-1.2.rst` (`scripts/check_targets.py`) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; three survivors printed (24, 96, 107), each analysed in `runs/bench-mutants.rst` | 531f197 `runs/release-1.2.rst`, `runs/bench-mutants.rst` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
