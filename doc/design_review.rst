@@ -389,9 +389,9 @@ run (``release-1.1.rst``, ``handoff-abstract.rst``). The runs named are in
        more than 0.3 ns after its clock's mean, with an ``sg13g2_buf_16``
        beside the gate, ahead of its timing repairs (74b1e2f).
      - ``closure-4.rst``; clocks.
-     - passes on the trial of 74b1e2f and on the clean run of 74b1e2f
-       (largest port skew 0.454 ns, ``closure-4.rst``, ``release-1.2.rst``),
-       whose sign-off had not ended
+     - passes on the trial of 74b1e2f (largest port skew 0.454 ns,
+       ``closure-4.rst``) and on the clean runs of 74b1e2f and 531f197
+       (``release-1.2.rst``)
    * - 36
      - On a build whose final database was remade, ``make`` kept the older
        GDS beside the new DEF; sign-off's LVS found it (12,698 shapes

@@ -133,10 +133,10 @@ The abstract check reads the LEF and the Liberty views into a top that holds
 only the block, sets the port budgets below and compares each interface's
 worst slack with the block's own, nominal timing at the same corner. The top's
 clocks must be propagated, because OpenSTA takes the view's insertion off
-again for an ideal clock. On the final database of release 1.1 with the
-views of d94dbfb, every interface agreed within 21 ps at both corners but
-the hold of ``jtag_tdo``, which the chip reads 56 ps better than the block at
-the slow corner and 21 ps at the fast: the TAP's xnor clock inverter gives
+again for an ideal clock. On the final database of release 1.2, every
+interface agreed within 25 ps at both corners but the hold of ``jtag_tdo``,
+which the chip reads 56 ps better than the block at the slow corner and 21
+ps at the fast: the TAP's xnor clock inverter gives
 the latest TDO path more slew than the earliest (run record *Abstract check
 on the clock-tree database of e2f4af8*, Causes of the ``tap_out`` hold
 difference). A chip should keep that much hold margin at TDO.

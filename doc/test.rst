@@ -131,9 +131,9 @@ ends a run as step 6 does.
 Evidence
 --------
 
-The latest whole run is release 1.1, a clean ``make signoff`` of 69997fb at
-8 threads (run record *Release 1.1: sign-off from a clean checkout of
-69997fb*), with the same RTL as release 1.0 (86a8edc) and the bench of
+The latest whole run is release 1.2, a clean ``make signoff`` of 531f197 at
+8 threads (run record *Release 1.2: sign-off from a clean checkout of
+531f197*), with the same RTL as release 1.0 (86a8edc) and the bench of
 b62763c, which adds a third MBIST run and a TDO strobe check. On its final
 database and netlist:
 
@@ -144,7 +144,7 @@ database and netlist:
   it failed, as it must. ``check_scan.py`` passed, and failed with a lockup
   latch bypassed.
 - The sign-off gate-level simulation ran every bench run on the synthesized
-  and the final netlist, 24 of 24 passing (release 1.1). Its ``mbist`` run starts the MBIST
+  and the final netlist, 24 of 24 passing (release 1.2). Its ``mbist`` run starts the MBIST
   while a job aligns and samples stream, expects every flag at 0, reloads the
   model and runs jobs again, and then forces ``test_mode`` during the second
   March element to see all 14 flags set.
