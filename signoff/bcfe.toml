@@ -2,6 +2,8 @@
 include = "signoff/bcfe.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
+# Two parts of the extra DRC rules ran over two hours on this die, near the decks' three-hour time-out
+patience = 2
 
 [files]
 synth = "build/bcfe/1_synth.v"
