@@ -42,20 +42,32 @@ extraction after it, as each stage prints them. Sign-off's are below.
 Verdict lines
 -------------
 
-By 17:20 the command had printed 29 checks, 28 passing and one N/A, and the DRC
-was still running. Its KLayout decks started at 15:34 in four lanes. Those
-for the main deck (``front``, ``back`` and ``wells``) and the extra rules'
-parts 1, 2 and 5 had ended with no item in their reports; parts 0 and 4
-(the latch-up rule LU.c and the rules that no other part holds) had run
-for 1 h 45 min, and part 3 for 40 min. ``drc``, ``goals``, ``record``,
-``levels`` and ``faults`` had not printed. What had printed::
+The command ended at 18:35 with SIGNOFF FAIL on one check, ``drc``, by a
+time-out and not by a marker. Its KLayout decks started at 15:34 in four
+lanes. Eight of the nine (the main deck's ``front``, ``back`` and
+``wells``, and parts 1 to 5 of the extra rules) ended with no item in their
+reports, part 4 (LU.c) after 2 h 16 min. Part 0 of the extra rules (the
+rules that no other part holds) had not ended after the decks' 180 minutes::
+
+   ERROR drc          2 of 3 items passed, 12154 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra0.log
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL bcfe (not signed off): 29 passed; failed: drc; not applicable: frozen, levels, faults, record
+
+Every other check passed::
 
    PASS  lock, rebuilt, design, size, bench (17 of 17), structure, coverage,
          crossings, grid, equiv, placement, antenna, power, gatesim (24 of 24),
          parasitics, electrical (46 of 46), slack (99 of 99), corners, macros,
          ir, lvs (11 of 11), routing, exceptions, constrained, clocks (55 of 55),
-         sdc, mutants (survivors 24, 96 and 107), rtl
-   N/A   frozen       the configuration freezes nothing
+         sdc, mutants (survivors 24, 96 and 107), rtl, goals
+
+``runs/signoff.csv`` is renewed from this whole run (``--record``). The
+configuration now sets ``patience = 2`` (5b55d57), so the next run's decks
+get six hours; part 0 was not seen to end, so its own result is unknown.
 
 Static drop (own reading of ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
 in the command's log folder): 3.27 mV on VDD (0.30%) and 3.68 mV on VSS

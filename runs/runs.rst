@@ -103,5 +103,6 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      (routed)
 2026-12-25  531f197  ECO skew    +0.095   0           +0.100                              release-1.2.rst
                      (ECO STA)
-2026-12-25  531f197  sign-off    passes   0           passes            runs              release-1.2.rst
+2026-12-25  531f197  sign-off    passes   0           passes            time              release-1.2.rst
+                                                                        out
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

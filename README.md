@@ -17,17 +17,17 @@ picture is the same as release 1.1's): segmenter green, PE row red, rest of
 the aligner blue, other named flops orange, unnamed logic and fill grey,
 macros dark grey. The pin channels between the SRAM rows carry wiring only.
 
-**Status: not signed off yet.** Release 1.2 is a clean `make signoff` of
-531f197 at 8 threads (`runs/release-1.2.rst`). Its sign-off command printed
-29 checks with none failing: setup and hold in every mode and corner (slack
-99 of 99), every electrical item (46 of 46), the clock checks with the port
-skew (55 of 55), LVS, antenna, IR, gatesim (24 of 24) and mutants among
-them. When this was written its DRC was still running (every deck that had
-ended reported no marker), so the run has no verdict yet, and
-`runs/signoff.csv` is not renewed from it. `make final-checks` passes on
-it, the abstract check at both corners included. The port skew miss of
-release 1.1 is closed by the ECO's clock-gate buffers of 74b1e2f
-(`runs/closure-4.rst`). `signoff/pending` is empty.
+**Status: not signed off.** Release 1.2 is a clean `make signoff` of
+531f197 at 8 threads (`runs/release-1.2.rst`). It gave SIGNOFF FAIL on one
+check, `drc`, by a time-out: one part of the extra DRC rules had not ended
+after the decks' 180 minutes, while the other eight decks ended with no
+marker. Every other check passed: setup and hold in every mode and corner
+(slack 99 of 99), every electrical item (46 of 46), the clock checks with
+the port skew (55 of 55), LVS, antenna, IR, gatesim (24 of 24) and mutants.
+`make final-checks` passes on it, the abstract check at both corners
+included. `runs/signoff.csv` holds this run's figures. The configuration
+now gives the decks twice the time (`patience = 2`), and the next whole run
+must show the DRC verdict.
 
 ## Release 1.1
 
