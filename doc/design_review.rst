@@ -400,3 +400,14 @@ run (``release-1.1.rst``, ``handoff-abstract.rst``). The runs named are in
      - The GDS rule names the final database as an input (705a651).
      - ``closure-4.rst``, A stale GDS on the copied build; lvs.
      - fixed; a clean build was never affected
+   * - 37
+     - Part 0 of the kit's extra DRC rules (every rule that the other parts
+       do not hold) runs on one core for over three hours on the 7.0 mm2
+       die, past the decks' time-out of 180 minutes, so release 1.2's
+       sign-off failed on ``drc`` by time-out with no marker.
+     - serious
+     - ``patience = 2`` in the sign-off configuration (5b55d57), which gives
+       each deck six hours.
+     - ``release-1.3.rst``, DRC; drc.
+     - passes on release 1.3 (5beb6c4): part 0 ended after 3 h 6 min with
+       no marker, as did every other deck

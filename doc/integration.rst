@@ -38,6 +38,12 @@ there; the final abstract decides whether that strip stays free. TopMetal2 is fr
 signals on TopMetal2 can cross the block. The SRAMs inside block Metal1 to
 Metal4 in any case, and the block's own signals already fill Metal5.
 
+The block carries no metal fill, and its sign-off DRC did not run the kit's
+density rules (release 1.3 prints "density was not checked"). Since the
+abstract obstructs every metal, a chip fill that honours it leaves the
+outline empty: where the chip's density check runs in windows over the
+block, the block needs a fill step of its own first. That step is not built.
+
 .. figure:: abstract.png
    :width: 100%
 
@@ -95,7 +101,8 @@ skew of each tree inside the block:
    clocks_fast.txt by scripts/clock_table.py.
 
 Measured on the final database of release 1.2 (clean ``make signoff``
-of 531f197, 8 threads, ``runs/release-1.2.rst``), without derates:
+of 531f197, 8 threads, ``runs/release-1.2.rst``), the database that release
+1.3 (5beb6c4) signed off, without derates:
 
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 clock         registers  insertion, slow (ns)  skew, slow (ns)  insertion, fast (ns)  skew, fast (ns)  SRAM clock pins, slow (ns)
@@ -133,7 +140,7 @@ The abstract check reads the LEF and the Liberty views into a top that holds
 only the block, sets the port budgets below and compares each interface's
 worst slack with the block's own, nominal timing at the same corner. The top's
 clocks must be propagated, because OpenSTA takes the view's insertion off
-again for an ideal clock. On the final database of release 1.2, every
+again for an ideal clock. On the final database of releases 1.2 and 1.3, every
 interface agreed within 25 ps at both corners but the hold of ``jtag_tdo``,
 which the chip reads 56 ps better than the block at the slow corner and 21
 ps at the fast: the TAP's xnor clock inverter gives
@@ -235,12 +242,14 @@ workload power, slow corner            68.0 mW, with the activity of the bench's
                                        (all channels streaming, aligner saturated) on the final
                                        netlist. Measured by the sign-off power check on the first
                                        whole run (e73de41); 67.7 mW on release 1.0 (86a8edc) and
-                                       67.9 mW on release 1.1 (69997fb).
+                                       67.9 mW on release 1.1 (69997fb); 67.985 mW on the
+                                       signed-off release 1.3 (5beb6c4).
 1.25 times the workload power          85.0 mW
 block's own static drop                0.34% on VSS (3.68 mV) and 0.30% on VDD (3.27 mV) at the
                                        workload's power, from the six supply taps of each net with
-                                       ideal supplies: the sign-off drop check of release 1.1
-                                       (69997fb), whose limit there is 1.6%. Scaled to 1.25 times
+                                       ideal supplies: the sign-off drop check of release 1.3
+                                       (5beb6c4), the same as release 1.1 (69997fb), whose limit
+                                       there is 1.6%. Scaled to 1.25 times
                                        the workload (static drop goes with the current), 0.43%.
 share left for the chip mesh           about 1.57%: 2% less the block's 0.43% at 1.25 times the
                                        workload

@@ -131,10 +131,13 @@ ends a run as step 6 does.
 Evidence
 --------
 
-The latest whole run is release 1.2, a clean ``make signoff`` of 531f197 at
-8 threads (run record *Release 1.2: sign-off from a clean checkout of
-531f197*), with the same RTL as release 1.0 (86a8edc) and the bench of
-b62763c, which adds a third MBIST run and a TDO strobe check. On its final
+The latest whole run is release 1.3, ``make signoff`` of 5beb6c4 at 8
+threads, signed off (run record *Release 1.3: sign-off of 5beb6c4 with the
+decks' patience doubled*). Its build is the one that release 1.2, a clean
+``make signoff`` of 531f197 (run record *Release 1.2: sign-off from a clean
+checkout of 531f197*), rebuilt from an empty folder, with the same RTL as
+release 1.0 (86a8edc) and the bench of b62763c, which adds a third MBIST run
+and a TDO strobe check. Both runs gave the figures below on its final
 database and netlist:
 
 - The scan shift simulation (``scripts/scan_shift_sim.py``) loaded four
@@ -144,7 +147,7 @@ database and netlist:
   it failed, as it must. ``check_scan.py`` passed, and failed with a lockup
   latch bypassed.
 - The sign-off gate-level simulation ran every bench run on the synthesized
-  and the final netlist, 24 of 24 passing (release 1.2). Its ``mbist`` run starts the MBIST
+  and the final netlist, 24 of 24 passing (releases 1.2 and 1.3). Its ``mbist`` run starts the MBIST
   while a job aligns and samples stream, expects every flag at 0, reloads the
   model and runs jobs again, and then forces ``test_mode`` during the second
   March element to see all 14 flags set.

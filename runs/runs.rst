@@ -105,4 +105,5 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      (ECO STA)
 2026-12-25  531f197  sign-off    passes   0           passes            time              release-1.2.rst
                                                                         out
+2026-12-25  5beb6c4  sign-off    passes   0           passes            0     2.272 mm2   release-1.3.rst
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

@@ -12,24 +12,45 @@ four slices between the sensor readout (west) and the DMA (east).
 
 ![layout](runs/layout.png)
 
-Final database of release 1.2, the clean sign-off run of 531f197 (the
-picture is the same as release 1.1's): segmenter green, PE row red, rest of
-the aligner blue, other named flops orange, unnamed logic and fill grey,
-macros dark grey. The pin channels between the SRAM rows carry wiring only.
+Final database of release 1.3, the signed-off build (the same database as
+release 1.2's clean run of 531f197; the picture is the same as release
+1.1's): segmenter green, PE row red, rest of the aligner blue, other named
+flops orange, unnamed logic and fill grey, macros dark grey. The pin
+channels between the SRAM rows carry wiring only.
 
-**Status: not signed off.** Release 1.2 is a clean `make signoff` of
-531f197 at 8 threads (`runs/release-1.2.rst`). It gave SIGNOFF FAIL on one
-check, `drc`, by a time-out: one part of the extra DRC rules had not ended
-after the decks' 180 minutes, while the other eight decks ended with no
-marker. Every other check passed: setup and hold in every mode and corner
-(slack 99 of 99), every electrical item (46 of 46), the clock checks with
-the port skew (55 of 55), LVS, antenna, IR, gatesim (24 of 24) and mutants.
-`make final-checks` passes on it, the abstract check at both corners
-included. `runs/signoff.csv` holds this run's figures. The configuration
-now gives the decks twice the time (`patience = 2`), and the next whole run
-must show the DRC verdict.
+**Status: signed off at 5beb6c4.** `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` of 5beb6c4 gave SIGNOFF PASS (30 checks passed; not
+applicable: frozen, levels, faults, record) on 2026-12-25, and `make
+final-checks` passed in the same run (run record *Release 1.3: sign-off of
+5beb6c4 with the decks' patience doubled*). Its build was the one that
+release 1.2 rebuilt from an empty folder at 531f197 the same day: no stage
+input changed between the two commits, and make rebuilt nothing. Release
+1.2's own sign-off had failed only because one part of the extra DRC rules
+ran past the decks' 180 minutes; with `patience = 2` that part ended after
+3 h 6 min with no marker, and every deck (main and extra rules) is clean.
+The DRC left out the kit's density rules, which the configuration does not
+ask for: the block has no metal fill, and sign-off prints "density was not
+checked" (see the integration notes, Outline and abstract). `signoff/pending` is empty.
 
-## Release 1.1
+## Release 1.3
+
+Version 1.3 is commit 5beb6c4, signed off. It holds the full block (12 PEs,
+14 SRAMs, scan with compression, MBIST through the TAP), the hand-off set
+that `make handoff` builds (listed below), the integration and test notes
+(`doc/integration.rst`, `doc/test.rst`) with the clock table and supply
+drop of this build, and `runs/signoff.csv` from its `--record` (the figures
+equal release 1.2's). It has no item in `signoff/pending`. Known minor
+items outside the sign-off's bars stay in the design review: the TAP's xnor
+clock inverter gives the Liberty view's TDO hold 0.056 ns of optimism at
+the slow corner, inside the abstract check's 0.12 ns (case 33), and a
+second ECO repair round stops in the repair with RSZ-0074 (case 34; the
+flow runs one round). Mutant survivors 24, 96 and 107 are analysed in
+`runs/bench-mutants.rst`.
+
+## Earlier releases
+
+Release 1.2 (531f197) was the clean rebuild of this database; its sign-off
+failed on the DRC time-out alone.
 
 Version 1.1 is commit 69997fb with the Liberty-view fix of d94dbfb, and it
 is not signed off. It holds the full block (12 PEs, 14 SRAMs, scan with
@@ -57,19 +78,19 @@ report, a review or a failing test, written in its commit.
 | size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,053 cells in the synthesized netlist, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%) | 531f197 `runs/release-1.2.rst` |
-| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 531f197 `runs/release-1.2.rst`; 69997fb `runs/release-1.1.rst` |
-| global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 531f197 `runs/release-1.2.rst`; 48b4c8f `runs/closure-1.rst` |
-| detailed routing | no DRC marker | 0 routing markers; sign-off LVS passes; the sign-off DRC had not finished when the run was recorded (it passed on release 1.0) | 69997fb `runs/release-1.1.rst` |
-| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99); -0.379 ns on release 1.0 | 531f197 `runs/release-1.2.rst`; 86a8edc `runs/release-1.0.rst` |
-| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55); largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 531f197 `runs/release-1.2.rst`; 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
-| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database | 531f197 `runs/release-1.2.rst` (`scripts/check_targets.py`) |
-| antennas | none | 0 nets at sign-off | 531f197 `runs/release-1.2.rst` |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 531f197 `runs/release-1.2.rst` |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 531f197 `runs/release-1.2.rst` |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 67.9 mW (release 1.1); ir check passes | 531f197 `runs/release-1.2.rst`; 69997fb `runs/release-1.1.rst` |
-| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 531f197 `runs/release-1.2.rst` (`scripts/check_targets.py`) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; three survivors printed (24, 96, 107), each analysed in `runs/bench-mutants.rst` | 531f197 `runs/release-1.2.rst`, `runs/bench-mutants.rst` |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%) | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off |
+| placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 69997fb `runs/release-1.1.rst` |
+| global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 48b4c8f `runs/closure-1.rst` |
+| detailed routing | no DRC marker | 0 routing markers; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
+| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99); -0.379 ns on release 1.0 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
+| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55); largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
+| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
+| antennas | none | 0 nets at sign-off | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
+| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; three survivors printed (24, 96, 107), each analysed in `runs/bench-mutants.rst` | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
@@ -140,8 +161,11 @@ views (detailed route, timing ECO, final database), runs `signoff run
 signoff/bcfe.toml` and then our own checks on the final database and netlist
 (`make final-checks`). On 8 threads from a clean checkout of 69997fb the
 flow took 4 h 20 min on the machine of release 1.1 (detailed routing and
-the ECO's two steps 2 h 45 min of it) and sign-off over 2 h 10 min, most of it in
-the DRC (it had not ended then); sign-off alone holds about 11 GB, so leave it the machine's memory.
+the ECO's two steps 2 h 45 min of it); on release 1.2 the flow took 4 h 17 min.
+Sign-off took 3 h 27 min on release 1.3 (20:20 to 23:47), over three hours of
+it in the DRC, whose slowest deck (part 0 of the extra rules) ran 3 h 6 min on
+one core; sign-off holds about 11 GB beside the DRC's lanes (up to 6 GB
+each), so leave it the machine's memory.
 
 ```
 make synth            # build/bcfe/1_synth.v and cell reports
