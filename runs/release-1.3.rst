@@ -139,13 +139,27 @@ codec equations; ``rebuilt`` passes on the three text views. The layout
 picture and the clock table of the integration notes are release 1.2's,
 from this same database.
 
+Clean rebuild of 5beb6c4
+------------------------
+
+To show that the signed-off build is what 5beb6c4 makes, ``make handoff
+THREADS=8`` ran in a second new checkout of 5beb6c4 with an empty
+``build/``, from 21:28 (at the lowest priority, beside the DRC); its final
+database and GDS were written at 01:28, and its hand-off views were still
+being written when this was recorded. Its stage databases and netlists are byte for byte those of the
+signed-off build (md5 of ``1_synth.v``, ``2_floorplan.odb`` to
+``8_droute.odb``, ``8_eco.odb``, ``8_skew.odb``, ``9_final.odb``,
+``9_final.def`` and ``9_final.v``), and its stage figures equal release
+1.2's (ECO repair before routing +0.152 ns, hold +0.100 ns). Its
+``9_final.gds`` differs only in the write dates of the library and cell
+headers: ``scripts/gds_compare.py`` found 2,296 bytes differing, all of
+them inside BGNLIB and BGNSTR date fields, and it fails on a copy with one
+byte changed elsewhere. The sign-off command was not run on this second
+build.
+
 Open
 ----
 
-- The build was not made anew at 5beb6c4; its clean rebuild is release
-  1.2's, from an empty folder at 531f197, whose stage inputs are those of
-  5beb6c4 (``git diff 531f197 5beb6c4`` touches only README.md,
-  ``doc/``, ``runs/`` and ``signoff/bcfe.toml``).
 - Density rules not run, and no metal fill (above).
 - Design review cases 33 (TDO hold optimism of the Liberty view, inside the
   abstract check's tolerance) and 34 (a second ECO repair round stops with

@@ -28,6 +28,9 @@ input changed between the two commits, and make rebuilt nothing. Release
 1.2's own sign-off had failed only because one part of the extra DRC rules
 ran past the decks' 180 minutes; with `patience = 2` that part ended after
 3 h 6 min with no marker, and every deck (main and extra rules) is clean.
+A second build of 5beb6c4 from an empty folder, made beside that sign-off,
+gave the same databases and netlists byte for byte, and a GDS that differs
+only in its write dates (`scripts/gds_compare.py`).
 The DRC left out the kit's density rules, which the configuration does not
 ask for: the block has no metal fill, and sign-off prints "density was not
 checked" (see the integration notes, Outline and abstract). `signoff/pending` is empty.
