@@ -96,7 +96,7 @@ extra0      extra rules, every other rule (wells, implants,  23:47       11,145
 Part 0 took 3 h 6 min, past the 180 minutes at which release 1.2's run
 stopped it, and within the 360 that ``patience = 2`` gives. The kit's
 density rules were not run: the configuration does not ask for them, and the
-block has no metal fill (see the integration notes, Outline and abstract).
+block has no metal fill (see the integration notes, Outline and pins).
 The two SRAM macros are the kit's black boxes: their pins, spacing and
 shorts to their metal are checked, not their inside.
 

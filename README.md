@@ -33,7 +33,7 @@ gave the same databases and netlists byte for byte, and a GDS that differs
 only in its write dates (`scripts/gds_compare.py`).
 The DRC left out the kit's density rules, which the configuration does not
 ask for: the block has no metal fill, and sign-off prints "density was not
-checked" (see the integration notes, Outline and abstract). `signoff/pending` is empty.
+checked" (see the integration notes, Outline and pins). `signoff/pending` is empty.
 
 ## Release 1.3
 
