@@ -27,7 +27,7 @@ SDC = $(sort $(wildcard flow/sdc/*.sdc))
 # A constraint that names nothing shows only as a warning: fail the stage on it.
 UNMATCHED = ! grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches nothing)' 
 
-.PHONY: all synth floorplan scan pdn global place early check-floorplan check-floorplan-selftest ci ci-function ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn global place early check-floorplan check-floorplan-selftest ci ci-function ci-flow ci-eco1 clean FORCE
 all: groute
 
 synth: $(BUILD)/1_synth.v
@@ -81,6 +81,7 @@ include flow/scan.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/finish.mk
+include flow/eco1.mk
 
 # Constraints and taps on the placed database, in every mode
 early: $(BUILD)/5_place.odb
@@ -90,7 +91,8 @@ check-floorplan: $(BUILD)/5_place.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py $<
 
 # The check must reject a database with one macro turned or moved, by its verdict and not by a crash
-check-floorplan-selftest: $(BUILD)/5_place.odb
+FLOORPLAN_SELFTEST_DB ?= $(BUILD)/5_place.odb
+check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DB)
 	status=0; $(ODB_PYTHON) scripts/check_floorplan.py --rotate u_tb1 $< || status=$$?; test $$status -eq 1
 	status=0; $(ODB_PYTHON) scripts/check_floorplan.py --move u_pm2 $< || status=$$?; test $$status -eq 1
 	status=0; $(ODB_PYTHON) scripts/check_floorplan.py --widen $< || status=$$?; test $$status -eq 1
@@ -99,7 +101,7 @@ check-floorplan-selftest: $(BUILD)/5_place.odb
 # placed database. The two halves share the machine, so each gets its own thread count.
 CI_FUNCTION_THREADS ?= 6
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-flow ci-eco1
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
@@ -116,14 +118,26 @@ ci-function:
 ci-flow:
 	$(MAKE) place
 
-# Whole sign-off: every stage to the GDS and the hand-off views, the sign-off command, and our
-# own checks on the final database and netlist. The own checks run whatever the verdict, and the
-# target fails if the command or any of them fails.
+# The hand-off's RTL, the release's with ECO 1's patch (flow/eco1.mk), through the bench
+ci-eco1: eco1-rtl
+	$(SIGNOFF) run signoff/bcfe_eco1.toml -j 2 --only lock,design,bench --out build/signoff-ci-eco1
+
+# Whole sign-off of the hand-off, ECO 1 on release 1.3 (flow/eco1.mk): the release's stages, the ECO
+# and its hand-off views, the sign-off command on the ECO's configuration, and our own checks on the
+# ECO's final database and netlist. The own checks run whatever the verdict, and the target fails if
+# the command or any of them fails. signoff-release does the same for the released build alone.
 FINAL_DB = $(BUILD)/9_final.odb
+# the log whose area report the target check holds against the final database
+FINAL_TARGETS_LOG ?= $(LOGS)/8_skew.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures (a whole run only)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff final-checks
+.PHONY: signoff signoff-release final-checks
 signoff:
+	$(MAKE) eco1-handoff
+	status=0; $(SIGNOFF) run signoff/bcfe_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	  $(MAKE) eco1-final-checks || status=1; exit $$status
+
+signoff-release:
 	$(MAKE) handoff
 	status=0; $(SIGNOFF) run signoff/bcfe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) final-checks || status=1; exit $$status
@@ -136,7 +150,7 @@ final-checks: $(FINAL_DB)
 	time $(PYTHON) scripts/scan_shift_sim.py $(FINAL_DB) --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) --work $(SCAN_SIM)-final
 	! $(PYTHON) scripts/scan_shift_sim.py $(FINAL_DB) --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) --work $(SCAN_SIM)-final-selftest --swap 0
 	$(MAKE) four-state four-state-selftest FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(FOUR_STATE)/9_final.v"
-	$(MAKE) check-targets check-targets-selftest TARGETS_DB=$(FINAL_DB) TARGETS_LOG="$(LOGS)/8_skew.log"
+	$(MAKE) check-targets check-targets-selftest TARGETS_DB=$(FINAL_DB) TARGETS_LOG="$(FINAL_TARGETS_LOG)"
 	$(MAKE) check-abstract check-abstract-selftest
 
 clean:

@@ -165,9 +165,13 @@ and case analysis removes their paths. Chains are stitched in placement
 order, balanced to within two flops, with a lockup latch
 (``sg13g2_dllrq_1``) wherever a chain changes clock domain. The TAP's
 falling-edge flops (TDO, the instruction latch and the MBIST run bit) are
-clocked through an XNOR with ``test_mode``, so in test mode they take the
-rising edge like every other flop and need no place of their own in a
-chain. Any flop that still shifts on a falling edge goes at the head of a
+clocked through a mux with ``test_mode`` on its select, which passes TCK
+inverted in normal operation and TCK itself in test mode. In test mode they
+therefore take the rising edge like every other flop and need no place of
+their own in a chain. Release 1.3 built the same function from one XNOR of
+TCK and ``test_mode``. ECO 1 replaced it by an inverter and a mux, because
+the timer gives the XNOR's output two slews for one arrival and the Liberty
+view then read TDO hold 56 ps better than the block's own timing. Any flop that still shifts on a falling edge goes at the head of a
 chain. No chain ends on a synchronizer's first stage.
 
 The MBIST runs March C- on all 14 macros at once through their BIST ports at

@@ -146,7 +146,12 @@ Test: ``bcfe_tap``, ``bcfe_mbist``
 
 ``bcfe_tap`` runs on ``jtag_tck``, its TDO, instruction latch and run bit
 on the falling edge through ``bcfe_clock_invert``, which passes TCK
-unchanged when ``test_mode`` is high. ``bcfe_mbist`` runs on ``core_clk``,
+unchanged when ``test_mode`` is high. In the hand-off (ECO 1) the wrapper
+holds an ``sg13g2_inv_1`` and an ``sg13g2_mux2_1`` with ``test_mode`` on the
+select. Release 1.3 held one ``sg13g2_xnor2_1``, whose output OpenSTA gives
+about twice the slew on the latest path as on the earliest, so the Liberty
+view, which keeps one TDO arrival, was optimistic for TDO hold. The change
+is the patch ``eco/clock_invert.patch``, applied to a copy of the RTL. ``bcfe_mbist`` runs on ``core_clk``,
 takes ``run`` through a ``bcfe_sync2``, drives ``hold`` to the segmenter,
 aligner and registers, waits for both ``drained``, drives every wrapper's
 BIST side, and returns fail flags, done and busy to the TAP through

@@ -62,24 +62,40 @@ $(BUILD)/eco.stamp: $(BUILD)/8_droute.odb FORCE
 	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
 $(BUILD)/skew.stamp: $(BUILD)/8_eco.odb FORCE
 	@$(STAMP) $@ $< $(ECO_STAMP_INPUTS)
+# A build whose final database an ECO script writes (FINAL_BY_ECO, flow/eco1.mk) has no final stage here
+ifndef FINAL_BY_ECO
 $(BUILD)/final.stamp: $(BUILD)/8_skew.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/liberty.tcl $(SETUP)
+endif
+
+# Committed scripts that the rules below name, by content, so that the file dates of a new checkout
+# alone redo nothing
+$(BUILD)/extract_script.stamp: FORCE
+	@$(STAMP) $@ flow/extract.tcl
+$(BUILD)/spef_corner.stamp: FORCE
+	@$(STAMP) $@ flow/spef_corner.py
+$(BUILD)/views.stamp: FORCE
+	@$(STAMP) $@ flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+$(BUILD)/pin_order.stamp: FORCE
+	@$(STAMP) $@ flow/pin_order.py
+$(BUILD)/gds.stamp: FORCE
+	@$(STAMP) $@ flow/gds.py
 
 $(BUILD)/8_droute.odb: $(BUILD)/droute.stamp
 	time $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/8_droute.log
 
-$(BUILD)/8_droute.spef: $(BUILD)/8_droute.odb flow/extract.tcl
+$(BUILD)/8_droute.spef: $(BUILD)/8_droute.odb $(BUILD)/extract_script.stamp
 	time EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
-$(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb flow/extract.tcl
+$(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb $(BUILD)/extract_script.stamp
 	time EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_eco_extract.log
 
 # The kit's extraction rules are nominal only, and sign-off times the slow corner with 1.12 times
 # their capacitance and the fast corner with 0.88. The ECO repairs against the same.
 EXTRACTION_SCALE_slow = 1.12
 EXTRACTION_SCALE_fast = 0.88
-$(BUILD)/8_droute_%.spef: $(BUILD)/8_droute.spef flow/spef_corner.py
+$(BUILD)/8_droute_%.spef: $(BUILD)/8_droute.spef $(BUILD)/spef_corner.stamp
 	$(PYTHON) flow/spef_corner.py $< $@ --scale $(EXTRACTION_SCALE_$*)
-$(BUILD)/8_eco_%.spef: $(BUILD)/8_eco.spef flow/spef_corner.py
+$(BUILD)/8_eco_%.spef: $(BUILD)/8_eco.spef $(BUILD)/spef_corner.stamp
 	$(PYTHON) flow/spef_corner.py $< $@ --scale $(EXTRACTION_SCALE_$*)
 
 ECO_RUN = EXTRACTION_SCALE_SLOW=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_FAST=$(EXTRACTION_SCALE_fast) $(OPENROAD) flow/eco.tcl
@@ -92,8 +108,10 @@ $(BUILD)/8_skew.odb: $(BUILD)/skew.stamp $(BUILD)/8_eco_slow.spef $(BUILD)/8_eco
 	  $(ECO_RUN) 2>&1 | tee $(LOGS)/8_skew.log
 	@$(UNMATCHED) $(LOGS)/8_skew.log
 
+ifndef FINAL_BY_ECO
 $(BUILD)/9_final.odb: $(BUILD)/final.stamp
 	time FINAL_STEP=database $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final.log
+endif
 $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final_pg.v $(HANDOFF)/$(DESIGN).lef: $(BUILD)/9_final.odb
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/9_final.gds
@@ -104,26 +122,26 @@ $(HANDOFF)/$(DESIGN)_pg.v: $(BUILD)/9_final_pg.v
 	cp $< $@
 
 # Parasitics, timing report and port slack, one corner a session
-$(HANDOFF)/$(DESIGN)_%.spef $(BUILD)/reports/ports_%.txt: $(BUILD)/9_final.odb flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+$(HANDOFF)/$(DESIGN)_%.spef $(BUILD)/reports/ports_%.txt: $(BUILD)/9_final.odb $(BUILD)/views.stamp
 	time FINAL_STEP=corner FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final_$*.log
 	@$(UNMATCHED) $(LOGS)/9_final_$*.log
 
 # Liberty view and clock trees of one corner, in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib $(BUILD)/reports/clocks_%.txt: $(HANDOFF)/$(DESIGN)_%.spef flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+$(HANDOFF)/$(DESIGN)_%.lib $(BUILD)/reports/clocks_%.txt: $(HANDOFF)/$(DESIGN)_%.spef $(BUILD)/views.stamp
 	time FINAL_STEP=liberty FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_liberty_$*.log
 	@$(UNMATCHED) $(LOGS)/9_liberty_$*.log
 
-$(HANDOFF)/pin_order.txt: $(BUILD)/9_final.odb flow/pin_order.py
+$(HANDOFF)/pin_order.txt: $(BUILD)/9_final.odb $(BUILD)/pin_order.stamp
 	$(ODB_PYTHON) flow/pin_order.py $< $@
 
 # Constraints of one mode, written against the final tree with the slow corner's parasitics
-$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef $(BUILD)/views.stamp
 	time FINAL_STEP=mode FINAL_MODE=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_sdc_$*.log
 	@$(UNMATCHED) $(LOGS)/9_sdc_$*.log
 
 # The final database is named as well: the DEF is written by its recipe, and on a build whose final
 # database was remade, make had kept the older GDS (sign-off's LVS then found 12,698 shapes missing)
-$(BUILD)/9_final.gds: $(BUILD)/9_final.odb $(BUILD)/9_final.def flow/gds.py
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/gds.stamp
 	time $(PYTHON_EXE) flow/gds.py --def $(BUILD)/9_final.def --gds $@ 2>&1 | tee $(LOGS)/9_gds.log
 
 # Abstract check: the LEF and Liberty views in a one-instance top, against the block's own port slack

@@ -17,8 +17,11 @@ $(BUILD)/stitch.stamp: $(BUILD)/5_1_sram.odb FORCE
 $(BUILD)/5_1_sram.odb: $(BUILD)/sram_pins.stamp
 	time $(OPENROAD) flow/sram_pins.tcl 2>&1 | tee $(LOGS)/5_1_sram.log
 
+# An ECO's build takes the chain order and codec of the build it changes (flow/eco1.mk)
+ifndef FINAL_BY_ECO
 $(BUILD)/5_2_stitch.odb $(SCAN_CHAINS) $(SCAN_CODEC) &: $(BUILD)/stitch.stamp
 	time $(ODB_PYTHON) flow/scan_stitch.py $(BUILD)/5_1_sram.odb $(BUILD)/5_2_stitch.odb --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC) 2>&1 | tee $(LOGS)/5_2_stitch.log
+endif
 
 check-scan: $(BUILD)/5_2_stitch.odb
 	$(ODB_PYTHON) scripts/check_scan.py $< --chains $(SCAN_CHAINS) --codec $(SCAN_CODEC)

@@ -1,15 +1,17 @@
 #!/bin/bash
 # Four-state reset simulation of bcfe in Icarus, on the RTL or on a gate-level netlist.
-# Usage: scripts/four_state_reset.sh [--work DIR] [--drop-reset SIGNAL] [--zero-delay] [NETLIST]
+# Usage: scripts/four_state_reset.sh [--design JSON] [--work DIR] [--drop-reset SIGNAL] [--zero-delay] [NETLIST]
 # Exit 0 when every control output stays known, 1 when one does not, 2 when the run cannot be judged.
 set -uo pipefail
 
 work=build/fourstate/run
+design_json=design.json
 drop_reset=
 zero_delay=0
 netlist=
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) design_json=${2:?}; shift 2 ;;
     --work) work=${2:?}; shift 2 ;;
     --drop-reset) drop_reset=${2:?}; shift 2 ;;
     --zero-delay) zero_delay=1; shift ;;
@@ -39,7 +41,7 @@ srams=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v")
 bench=tests/four_state/bcfe_reset_tb.sv
-for file in "$cells" "$primitives" "${srams[@]}" "$bench" design.json; do
+for file in "$cells" "$primitives" "${srams[@]}" "$bench" "$design_json"; do
   [ -f "$file" ] || die "$file is missing"
 done
 
@@ -48,9 +50,9 @@ rm -rf "$work"
 mkdir -p "$work" || die "cannot create $work"
 
 if [ -z "$netlist" ]; then
-  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || die "design.json has no file list"
-  [ ${#design[@]} -gt 0 ] || die "design.json lists no RTL"
+  mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+    || die "$design_json has no file list"
+  [ ${#design[@]} -gt 0 ] || die "$design_json lists no RTL"
   for file in "${design[@]}"; do
     [ -f "$file" ] || die "$file is missing"
   done
@@ -79,7 +81,7 @@ if [ -z "$netlist" ]; then
     design=("${design[@]/#*\//$work/rtl/}")
   fi
   sources=("$primitives" "$cells" "${srams[@]}" "${design[@]}")
-  echo "RTL: ${#design[@]} files from design.json"
+  echo "RTL: ${#design[@]} files from $design_json"
 else
   [ -f "$netlist" ] || die "netlist $netlist is missing"
   [ -z "$drop_reset" ] || die "--drop-reset works on the RTL only"
