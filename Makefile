@@ -137,10 +137,12 @@ signoff:
 	status=0; $(SIGNOFF) run signoff/bcfe_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) eco1-final-checks || status=1; exit $$status
 
+# Release 1.3 was held to an abstract check tolerance of 0.120 ns, since its xnor clock inverter left
+# TDO hold 0.056 ns apart at the slow corner
 signoff-release:
 	$(MAKE) handoff
 	status=0; $(SIGNOFF) run signoff/bcfe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) final-checks || status=1; exit $$status
+	  ABSTRACT_TOLERANCE_NS=0.120 $(MAKE) final-checks || status=1; exit $$status
 
 final-checks: $(FINAL_DB)
 	$(ODB_PYTHON) scripts/check_floorplan.py $(FINAL_DB)

@@ -69,7 +69,7 @@
  "bench": {
   "top": "bcfe_tb",
   "files": [
-   "tb/bcfe_tb.sv"
+   "build/bcfe_eco1/tb/bcfe_tb.sv"
   ],
   "inc": [],
   "data": [

@@ -1,5 +1,6 @@
 # ECO 1 on the released database: the TAP's clock inverter becomes an inverter and a mux
-# (eco/clock_invert.patch). The frozen build in $(BUILD) stays as it is; the ECO builds in $(ECO1).
+# (eco/clock_invert.patch), and the bench's tap test checks the TAP in test mode
+# (eco/tap_test_mode.patch). The frozen build in $(BUILD) stays as it is; the ECO builds in $(ECO1).
 
 ECO1 ?= build/bcfe_eco1
 RELEASE_BUILD ?= $(BUILD)
@@ -9,10 +10,13 @@ ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_RTL)/%,$(ECO1_SOURCES))
 ECO1_PATCH = eco/clock_invert.patch
 ECO1_LOGS = $(ECO1)/logs
 
+ECO1_BENCH = $(ECO1)/tb/bcfe_tb.sv
+ECO1_BENCH_PATCH = eco/tap_test_mode.patch
+
 .PHONY: eco1-rtl eco1-synth
 
-# Patched copy of the RTL
-eco1-rtl: $(ECO1_RTL_FILES)
+# Patched copies of the RTL and the bench
+eco1-rtl: $(ECO1_RTL_FILES) $(ECO1_BENCH)
 $(ECO1)/rtl.stamp: FORCE
 	@$(STAMP) $@ $(ECO1_SOURCES) $(ECO1_PATCH)
 $(ECO1_RTL_FILES) &: $(ECO1)/rtl.stamp
@@ -20,6 +24,14 @@ $(ECO1_RTL_FILES) &: $(ECO1)/rtl.stamp
 	mkdir -p $(ECO1_RTL)
 	cp $(ECO1_SOURCES) $(ECO1_RTL)/
 	patch --no-backup-if-mismatch --forward -d $(ECO1) -p1 < $(ECO1_PATCH)
+
+$(ECO1)/tb.stamp: FORCE
+	@$(STAMP) $@ tb/bcfe_tb.sv $(ECO1_BENCH_PATCH)
+$(ECO1_BENCH): $(ECO1)/tb.stamp
+	rm -rf $(ECO1)/tb
+	mkdir -p $(ECO1)/tb
+	cp tb/bcfe_tb.sv $(ECO1)/tb/
+	patch --no-backup-if-mismatch --forward -d $(ECO1) -p1 < $(ECO1_BENCH_PATCH)
 
 # The frozen synthesis script on the patched copy
 eco1-synth: $(ECO1_RTL_FILES)

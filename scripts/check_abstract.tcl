@@ -32,10 +32,12 @@ file mkdir $::env(ABSTRACT_WORK)
 
 # The slack allowed between the block and the top, in ns. The view keeps only the latest clock-to-output
 # arrival, so output hold reads optimistic by the spread to the earliest, and the view's trees start at
-# undriven clock pins while the block's figures have the SDC's sg13g2_buf_8 on them. On the clock-tree
-# database of e2f4af8, with placement parasitics, the core_clk interfaces agreed within 30 ps and the
-# small axi_clk and jtag_tck trees within 104 ps (TDO hold). A damaged arc moves slack by nanoseconds.
-set tolerance 0.120
+# undriven clock pins while the block's figures have the SDC's sg13g2_buf_8 on them. On the final
+# databases of releases 1.2 and 1.3 every interface agreed within 25 ps but TDO hold (56 ps at slow,
+# from the xnor clock inverter that ECO 1 replaced), and release 1.3 was checked at 0.120 ns, which
+# ABSTRACT_TOLERANCE_NS gives back. A damaged arc moves slack by nanoseconds.
+set tolerance 0.030
+if {[info exists ::env(ABSTRACT_TOLERANCE_NS)]} { set tolerance $::env(ABSTRACT_TOLERANCE_NS) }
 
 # Block figures: the slack of every port, and each clock's reference register
 set block_slack {}

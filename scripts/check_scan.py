@@ -74,9 +74,10 @@ def buffered_loads(net):
     return found
 
 
-def bypassed_in_test_mode(inst):
-    """An XNOR clock inverter whose other input is test_mode passes the clock unchanged in shift."""
-    control = through_buffers(inst.findITerm("B").getNet())
+def bypassed_in_test_mode(inst, control_pin):
+    """A clock inverter whose control input is test_mode passes the clock unchanged in shift: the
+    release's XNOR (control B) and ECO 1's mux (select S, TCK itself on A1)."""
+    control = through_buffers(inst.findITerm(control_pin).getNet())
     return control is not None and any(plain(bterm.getName()) == "test_mode" for bterm in control.getBTerms())
 
 
@@ -98,8 +99,10 @@ def clock_of(iterm):
             net = inst.findITerm("A").getNet()
         elif master == "sg13g2_slgcp_1":
             net = inst.findITerm("CLK").getNet()
-        elif master.startswith("sg13g2_xnor2_") and bypassed_in_test_mode(inst):
+        elif master.startswith("sg13g2_xnor2_") and bypassed_in_test_mode(inst, "B"):
             net = inst.findITerm("A").getNet()
+        elif master.startswith("sg13g2_mux2_") and bypassed_in_test_mode(inst, "S"):
+            net = inst.findITerm("A1").getNet()
         else:
             break
     return None, None
