@@ -365,11 +365,14 @@ run (``release-1.1.rst``, ``handoff-abstract.rst``). The runs named are in
        earliest; the view keeps one TDO arrival, so the chip's TDO hold
        reads 0.056 ns better than the block's at slow.
      - minor
-     - Open: an inverter and a ``sg13g2_mux2_1`` give one slew
-       (``tests/cases/clock_invert_slew.tcl``); it changes the netlist
-       and waits for a whole run.
-     - ``handoff-abstract.rst``, TAP clock inverter.
-     - open, within the abstract check's tolerance of 0.12 ns
+     - ECO 1 replaces the xnor by an ``sg13g2_inv_1`` and an
+       ``sg13g2_mux2_1`` with ``test_mode`` on the select, which give one
+       slew (``tests/cases/clock_invert_slew.tcl``), on release 1.3's
+       final database. The abstract check's tolerance is now 0.030 ns.
+     - ``handoff-abstract.rst``, TAP clock inverter; ``eco-1.rst``;
+       ``make check-abstract``.
+     - closed by ECO 1 (release 1.4): ``tap_out`` hold -0.0015 ns apart
+       at slow and -0.0009 at fast (``eco-1.rst``)
    * - 34
      - A second ECO repair round on the first one's extracted routes stops
        in ``repair_design`` with RSZ-0074 (83 nets whose pins lie outside
@@ -411,3 +414,24 @@ run (``release-1.1.rst``, ``handoff-abstract.rst``). The runs named are in
      - ``release-1.3.rst``, DRC; drc.
      - passes on release 1.3 (5beb6c4): part 0 ended after 3 h 6 min with
        no marker, as did every other deck
+   * - 38
+     - ECO 1's mux passes TCK to the TAP's falling-edge stages on its A1
+       input only in test mode, and no test used the TAP with
+       ``test_mode`` high, so a mutant that inverts the clock there
+       survived (survivor 4 on the patched RTL).
+     - minor
+     - The ``tap`` test reads IDCODE with ``test_mode`` high and fails any
+       TDO change in test mode off a rising edge of TCK, as a patch on a
+       copy of the bench (``eco/tap_test_mode.patch``).
+     - ``eco-1.rst``, Bench; ``tap``; mutants.
+     - the planted mutant fails ``tap``; the mutation check catches it
+       (``eco-1.rst``)
+   * - 39
+     - On a new checkout, make compared the dates of committed scripts
+       with the build's outputs, and reran the release's extraction and
+       timing ECO on a build that was current by content.
+     - moderate
+     - Rules that named committed scripts (extraction, corner scaling,
+       views, pin order, GDS) name a content stamp of them instead.
+     - ``eco-1.rst``, Build folder.
+     - a new checkout's dates redo nothing (``make handoff``, 15 s)

@@ -102,7 +102,9 @@ skew of each tree inside the block:
 
 Measured on the final database of release 1.2 (clean ``make signoff``
 of 531f197, 8 threads, ``runs/release-1.2.rst``), the database that release
-1.3 (5beb6c4) signed off, without derates:
+1.3 (5beb6c4) signed off, without derates. The hand-off database of ECO 1
+(release 1.4, ``runs/eco-1.rst``) gives the same table, since the ECO
+changes only the TAP's falling-edge clock:
 
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 clock         registers  insertion, slow (ns)  skew, slow (ns)  insertion, fast (ns)  skew, fast (ns)  SRAM clock pins, slow (ns)
@@ -140,13 +142,15 @@ The abstract check reads the LEF and the Liberty views into a top that holds
 only the block, sets the port budgets below and compares each interface's
 worst slack with the block's own, nominal timing at the same corner. The top's
 clocks must be propagated, because OpenSTA takes the view's insertion off
-again for an ideal clock. On the final database of releases 1.2 and 1.3, every
-interface agreed within 25 ps at both corners but the hold of ``jtag_tdo``,
-which the chip reads 56 ps better than the block at the slow corner and 21
-ps at the fast: the TAP's xnor clock inverter gives
-the latest TDO path more slew than the earliest (run record *Abstract check
-on the clock-tree database of e2f4af8*, Causes of the ``tap_out`` hold
-difference). A chip should keep that much hold margin at TDO.
+again for an ideal clock. On the hand-off database of ECO 1 (release 1.4),
+every interface agrees within 25 ps at both corners, and the check's
+tolerance is 30 ps. ``jtag_tdo`` hold reads 1.0507 ns in the view against the
+block's 1.0522 ns at the slow corner, and 0.3934 against 0.3943 ns at the fast
+corner (run record *ECO 1: one-slew TAP clock inverter, release 1.4*).
+Releases 1.2 and 1.3 had an xnor as the TAP's clock inverter, which gave the
+latest TDO path more slew than the earliest, and their views read TDO hold 56
+ps better than the block at the slow corner and 21 ps at the fast. A chip
+built on those views should keep that much hold margin at TDO.
 
 Resets
 ------

@@ -12,43 +12,68 @@ four slices between the sensor readout (west) and the DMA (east).
 
 ![layout](runs/layout.png)
 
-Final database of release 1.3, the signed-off build (the same database as
-release 1.2's clean run of 531f197; the picture is the same as release
-1.1's): segmenter green, PE row red, rest of the aligner blue, other named
-flops orange, unnamed logic and fill grey, macros dark grey. The pin
-channels between the SRAM rows carry wiring only.
+Final database of release 1.4, the hand-off (ECO 1 on release 1.3; at this
+scale the picture is the same as release 1.3's): segmenter green, PE row
+red, rest of the aligner blue, other named flops orange, unnamed logic and
+fill grey, macros dark grey. The pin channels between the SRAM rows carry
+wiring only.
 
-**Status: signed off at 5beb6c4.** `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` of 5beb6c4 gave SIGNOFF PASS (30 checks passed; not
-applicable: frozen, levels, faults, record) on 2026-12-25, and `make
-final-checks` passed in the same run (run record *Release 1.3: sign-off of
-5beb6c4 with the decks' patience doubled*). Its build was the one that
-release 1.2 rebuilt from an empty folder at 531f197 the same day: no stage
-input changed between the two commits, and make rebuilt nothing. Release
-1.2's own sign-off had failed only because one part of the extra DRC rules
-ran past the decks' 180 minutes; with `patience = 2` that part ended after
-3 h 6 min with no marker, and every deck (main and extra rules) is clean.
-A second build of 5beb6c4 from an empty folder, made beside that sign-off,
-gave the same databases and netlists byte for byte, and a GDS that differs
-only in its write dates (`scripts/gds_compare.py`).
-The DRC left out the kit's density rules, which the configuration does not
-ask for: the block has no metal fill, and sign-off prints "density was not
-checked" (see the integration notes, Outline and pins). `signoff/pending` is empty.
+**Status: release 1.3 is signed off at 5beb6c4. ECO 1 (release 1.4) is
+built, its own timing check of every mode and corner and its abstract check
+pass, and its sign-off on `signoff/bcfe_eco1.toml` has not yet ended** (run
+record *ECO 1: one-slew TAP clock inverter, release 1.4*).
+
+The hand-off is ECO 1's database, `build/bcfe_eco1/9_final.odb`, and its
+views in `build/bcfe_eco1/handoff/`, which `make signoff` builds and signs
+off with `signoff/bcfe_eco1.toml`. Release 1.3's database,
+`build/bcfe/9_final.odb`, stays as it was released: its RTL, bench and flow
+scripts are frozen, make rebuilds it unchanged, and `make signoff-release`
+signs it off with `signoff/bcfe.toml`.
+
+## Release 1.4: ECO 1
+
+ECO 1 replaces the TAP's clock inverter, an `sg13g2_xnor2_1` of TCK and
+`test_mode`, by an `sg13g2_inv_1` and an `sg13g2_mux2_1` with `test_mode`
+on the select. OpenSTA gave the xnor's output two slews for one arrival, so
+the Liberty view read `jtag_tdo` hold 0.056 ns better than the block's own
+timing at the slow corner (design review case 33). With the mux the views
+agree with the block within 0.025 ns on every interface at both corners,
+`tap_out` hold within 0.002 ns, and the abstract check's tolerance is now
+0.030 ns. The change is made the way a frozen design is changed:
+
+| part | file |
+|---|---|
+| RTL change, applied by make to a copy in `build/bcfe_eco1/rtl/` | `eco/clock_invert.patch` |
+| bench change (the `tap` test in test mode), applied to a copy | `eco/tap_test_mode.patch` |
+| ECO script on release 1.3's final database, and its timing check | `flow/eco1.tcl`, `flow/eco1_timing.tcl` |
+| make stages, from the patched copies to the hand-off views | `flow/eco1.mk` |
+| sign-off configuration, with `[frozen]` and goals on the frozen figures | `signoff/bcfe_eco1.toml`, `eco/bcfe_eco1.json` |
+| run record | `runs/eco-1.rst` |
+
+The ECO moved no cell, added two and removed one (fill aside), and
+rerouted six nets (goals 2, 1, 0 and 12). Setup and hold are unchanged in
+every mode and corner. Known minor items stay in the design review: a
+second ECO repair round of the release's flow stops with RSZ-0074 (case
+34). Mutant survivors 25, 96 and 107 (24, 96 and 107 in release 1.3's
+numbering) are analysed in `runs/bench-mutants.rst`.
 
 ## Release 1.3
 
-Version 1.3 is commit 5beb6c4, signed off. It holds the full block (12 PEs,
-14 SRAMs, scan with compression, MBIST through the TAP), the hand-off set
-that `make handoff` builds (listed below), the integration and test notes
-(`doc/integration.rst`, `doc/test.rst`) with the clock table and supply
-drop of this build, and `runs/signoff.csv` from its `--record` (the figures
-equal release 1.2's). It has no item in `signoff/pending`. Known minor
-items outside the sign-off's bars stay in the design review: the TAP's xnor
-clock inverter gives the Liberty view's TDO hold 0.056 ns of optimism at
-the slow corner, inside the abstract check's 0.12 ns (case 33), and a
-second ECO repair round stops in the repair with RSZ-0074 (case 34; the
-flow runs one round). Mutant survivors 24, 96 and 107 are analysed in
-`runs/bench-mutants.rst`.
+Version 1.3 is commit 5beb6c4, signed off, and `make signoff-release` runs
+its sign-off today. It holds the full block (12 PEs, 14 SRAMs, scan with compression, MBIST
+through the TAP), the hand-off set that `make handoff` builds into
+`build/bcfe/handoff/`, and `runs/signoff.csv` rows under `bcfe` from its
+`--record`. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of 5beb6c4 gave
+SIGNOFF PASS (30 checks passed; not applicable: frozen, levels, faults,
+record) on 2026-12-25, and its final checks passed (run record *Release
+1.3: sign-off of 5beb6c4 with the decks' patience doubled*). Its build was
+the one that release 1.2 rebuilt from an empty folder at 531f197, and a
+second build from an empty folder gave the same databases and netlists byte
+for byte. Its DRC left out the kit's density rules: the block has no metal
+fill (see the integration notes, Outline and pins). Its views read TDO hold
+0.056 ns optimistic at the slow corner, so at the abstract check's new
+tolerance of 0.030 ns they fail; `make signoff-release` holds them to
+release 1.3's own 0.120 ns.
 
 ## Earlier releases
 
@@ -110,16 +135,19 @@ shows it failing on a bad input.
 | `model/` | bit-accurate reference model of the segmenter and aligner, its self-test and a signal generator |
 | `doc/` | specification, function and arithmetic, interface, units, integration notes, production test, design review |
 | `flow/` | synthesis, floorplan, pins, scan, power grid, placement, clock tree, routing and finish stages, SDC by mode |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations (release 1.3 and ECO 1, with what they share) and the locked limits |
+| `eco/` | ECO 1's RTL and bench patches and its design JSON |
 | `scripts/` | the project's own checks and utilities |
 | `handoff/` | the hand-off text views (pin order, chain order, spreader and compactor equations), copied from a build |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Hand-off views
 
-`make handoff` builds every view from the final database into
-`build/bcfe/handoff/`. The chip team's rules for using them are in
-`doc/integration.rst`, and scan and MBIST in `doc/test.rst`.
+`make eco1-handoff` builds every view from ECO 1's final database into
+`build/bcfe_eco1/handoff/`, the hand-off set; `make handoff` builds the same
+views of release 1.3 into `build/bcfe/handoff/`. The chip team's rules for
+using them are in `doc/integration.rst`, and scan and MBIST in
+`doc/test.rst`.
 
 | file | contents |
 |---|---|
@@ -133,13 +161,14 @@ shows it failing on a bad input.
 | `scan_chains.txt`, `scan_codec.txt` | chain order, and spreader and compactor equations (`flow/scan_stitch.py`) |
 
 The three text files are also committed under `handoff/`, and sign-off
-compares the committed copies with the ones just built. After a run that
-changes them, copy them from `build/bcfe/handoff/` and commit them with the
-run. `make check-abstract` reads the LEF and both Liberty views into a
+compares the committed copies with the ones just built. ECO 1 changes none
+of them. After a run that changes them, copy them from the build's
+`handoff/` folder and commit them with the run. `make check-abstract` reads the LEF and both Liberty views into a
 one-instance top (`tests/cases/bcfe_chip.v`) with the port budgets and
 compares each interface's worst slack with the block's own at the same
-corner; `make check-abstract-selftest` shows it failing on a damaged copy of
-the slow view. Both run in `make final-checks`.
+corner, within 0.030 ns; `make check-abstract-selftest` shows it failing on
+a damaged copy of the slow view. Both run in `make final-checks` and `make
+eco1-final-checks`.
 
 ## Tools
 
@@ -153,28 +182,42 @@ Python module, Python 3.11, GNU make, and the IHP SG13G2 kit at
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and
 mutants through `signoff run signoff/bcfe.toml --only
-lock,design,bench,coverage,mutants` beside the flow through placement, then
-`signoff run --early` on the placed database and the floorplan, scan, target
-and four-state checks with their self-tests. Stages are redone when the content of their inputs
-changes. `THREADS` (default 4) pins the thread count, since runs repeat
-exactly only at a fixed count.
+lock,design,bench,coverage,mutants` and ECO 1's patched RTL and bench through
+`signoff run signoff/bcfe_eco1.toml --only lock,design,bench`, beside the
+flow through placement, then `signoff run --early` on the placed database
+and the floorplan, scan, target and four-state checks with their self-tests.
+Stages are redone when the content of their inputs changes, never for a
+file's date alone, so a new checkout beside a kept build folder rebuilds
+nothing. `THREADS` (default 4) pins the thread count, since runs repeat
+exactly only at a fixed count; the builds here used 8.
 
-`make signoff` builds every stage from synthesis to the GDS and the hand-off
-views (detailed route, timing ECO, final database), runs `signoff run
-signoff/bcfe.toml` and then our own checks on the final database and netlist
-(`make final-checks`). On 8 threads from a clean checkout of 69997fb the
-flow took 4 h 20 min on the machine of release 1.1 (detailed routing and
-the ECO's two steps 2 h 45 min of it); on release 1.2 the flow took 4 h 17 min.
-Sign-off took 3 h 27 min on release 1.3 (20:20 to 23:47), over three hours of
-it in the DRC, whose slowest deck (part 0 of the extra rules) ran 3 h 6 min on
-one core; sign-off holds about 11 GB beside the DRC's lanes (up to 6 GB
-each), so leave it the machine's memory.
+`make signoff` signs off the hand-off. It builds every stage of release 1.3
+from synthesis to its final database (detailed route, timing ECO), then ECO
+1's patched copies, their synthesis, the ECO on that database and the ECO's
+hand-off views, runs `signoff run signoff/bcfe_eco1.toml` and then our own
+checks on the ECO's final database and netlist (`make eco1-final-checks`).
+`make signoff-release` does the same for release 1.3 alone with
+`signoff/bcfe.toml` and `make final-checks`. Either takes
+`SIGNOFF_FLAGS=--record` to renew its rows of `runs/signoff.csv`. On 8
+threads from a clean checkout of 69997fb the flow took 4 h 20 min on the
+machine of release 1.1 (detailed routing and the timing ECO's two steps 2 h
+45 min of it); on release 1.2 it took 4 h 17 min. ECO 1 adds about half an
+hour on 8 threads (synthesis 3 min, route 15 min, extraction and the timing
+check of every mode and corner 5 min with five sessions side by side, final
+stage 1 min, views 6 min with four side by side). Sign-off took 3 h 27 min on release 1.3 (20:20 to
+23:47), over three hours of it in the DRC, whose slowest deck (part 0 of the
+extra rules) ran 3 h 6 min on one core; sign-off holds about 11 GB beside
+the DRC's lanes (up to 6 GB each), so leave it the machine's memory. The
+build can be made in one session and signed off in the next from the same
+build folder.
 
 ```
 make synth            # build/bcfe/1_synth.v and cell reports
 make place            # floorplan, scan replacement, power grid, placement
 make early            # signoff run --early on the placed database
 make check-floorplan  # outline, macros, pins and layers against the plan
+make eco1-route       # ECO 1 on release 1.3's final database, to its routed database
+make eco1-handoff     # ECO 1's final database and hand-off views
 scripts/bench_num_pe.sh 16   # every bench run at 16 PEs
 ```
 
