@@ -83,11 +83,21 @@ $(ECO1)/9_final.odb: $(ECO1)/final.stamp
 ECO1_MAKE = $(MAKE) BUILD=$(ECO1) RELEASE_BUILD=$(RELEASE_BUILD) FINAL_BY_ECO=1 RTL_FILES="$(ECO1_RTL_FILES)" \
   FOUR_STATE=build/fourstate_eco1 FOUR_STATE_DESIGN=eco/bcfe_eco1.json FINAL_TARGETS_LOG=$(ECO1_LOGS)/9_final.log \
   FLOORPLAN_SELFTEST_DB=$(RELEASE_BUILD)/5_place.odb
-.PHONY: eco1-handoff eco1-final-checks eco1-signoff
+.PHONY: eco1-handoff eco1-final-checks
 eco1-handoff: $(RELEASE_BUILD)/9_final.odb $(RELEASE_BUILD)/handoff/scan_chains.txt $(RELEASE_BUILD)/handoff/scan_codec.txt eco1-synth
 	$(ECO1_MAKE) handoff
 eco1-final-checks:
 	$(ECO1_MAKE) final-checks
+	$(MAKE) eco1-timing-selftest
+
+# The timing check must fail on the routed ECO with three times its extracted capacitance
+.PHONY: eco1-timing-selftest
+eco1-timing-selftest: $(ECO1)/10_route.spef
+	$(PYTHON) flow/spef_corner.py $(ECO1)/10_route.spef $(ECO1)/selftest_slow.spef --scale 3
+	status=0; BUILD=$(ECO1) ECO1_MODE=func ECO1_CORNER=slow ECO1_INPUT=$(ECO1)/10_route.odb ECO1_SPEF=$(ECO1)/selftest_slow.spef \
+	  ECO1_REPORT=$(ECO1)/reports/eco1_timing_selftest.txt $(OPENROAD) flow/eco1_timing.tcl > $(ECO1_LOGS)/10_timing_selftest.log 2>&1 || status=$$?; \
+	  test $$status -ne 0
+	grep -E '^Error: .*func at slow: setup -[0-9.]+ ns' $(ECO1_LOGS)/10_timing_selftest.log
 
 ifdef FINAL_BY_ECO
 $(SCAN_CHAINS) $(SCAN_CODEC): $(HANDOFF)/%: $(RELEASE_BUILD)/handoff/%
