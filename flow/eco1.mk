@@ -35,7 +35,7 @@ $(ECO1_BENCH): $(ECO1)/tb.stamp
 
 # The frozen synthesis script on the patched copy
 eco1-synth: $(ECO1_RTL_FILES)
-	$(MAKE) synth BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL_FILES)"
+	$(ECO1_MAKE) synth
 
 .PHONY: eco1-route eco1-timing eco1-final
 eco1-route: $(ECO1)/10_route.odb

@@ -206,6 +206,21 @@ copy of that build, then ran ``make handoff THREADS=8`` in 12 s and
 rebuilt nothing. No input of a flow stage of release 1.3 changed, so its
 stamps are the same and make rebuilds nothing of it.
 
+Rebuild of the ECO
+------------------
+
+A scratch worktree of bbb46d9, with a copy of release 1.3's build and no
+ECO folder, ran ``make eco1-handoff THREADS=8`` from the patched copies to
+the hand-off views in 42 min 39 s, one stage after another (synthesis
+2 min 9 s, route 11 min 6 s, the ten timing sessions about 1 min 20 s each).
+Against the build that the sign-off read, the synthesized netlist, the
+routed and final databases, the DEF, both final netlists, the LEF, both
+Liberty views, the port and clock reports and the three text views came out
+byte for byte the same. The SPEF and SDC files differ only in their date
+lines, and the GDS only in its BGNLIB/BGNSTR date fields
+(``scripts/gds_compare.py``: 17,290,137 records, 1,722 bytes differ, 0
+outside the date fields).
+
 Sign-off
 --------
 

@@ -106,4 +106,7 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-25  531f197  sign-off    passes   0           passes            time              release-1.2.rst
                                                                         out
 2026-12-25  5beb6c4  sign-off    passes   0           passes            0     2.272 mm2   release-1.3.rst
+2026-12-26  4107c0f  ECO 1       +0.042   0           +0.091            0     2.272 mm2   eco-1.rst
+                     (routed,
+                     own STA)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================
