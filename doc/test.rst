@@ -131,7 +131,14 @@ ends a run as step 6 does.
 Evidence
 --------
 
-The latest whole run is release 1.3, ``make signoff`` of 5beb6c4 at 8
+The hand-off is release 1.4, ECO 1 on release 1.3's database, signed off
+by ``make signoff`` of 8359dfb at 8 threads (run record *ECO 1: one-slew TAP
+clock inverter, release 1.4*). On its final netlist the scan shift
+simulation, ``check_scan.py`` and the four-state reset simulation gave the
+same results as below, and the sign-off gate-level simulation passed 24 of
+24 with the patched bench, whose ``tap`` run also reads IDCODE with
+``test_mode`` high and checks that TDO then moves on the rising edge of TCK.
+Release 1.3 is ``make signoff`` of 5beb6c4 at 8
 threads, signed off (run record *Release 1.3: sign-off of 5beb6c4 with the
 decks' patience doubled*). Its build is the one that release 1.2, a clean
 ``make signoff`` of 531f197 (run record *Release 1.2: sign-off from a clean

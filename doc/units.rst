@@ -70,8 +70,8 @@ Aligner: ``bcfe_aligner``
 port                 dir   width  meaning
 ===================  ====  =====  =========================================
 clk, rst_n, scan_en  in    1
-job_*                      job port (valid, ready, data 64, last)
-res_*                      result port (valid, ready, data 64, last)
+job_*                             job port (valid, ready, data 64, last)
+res_*                             result port (valid, ready, data 64, last)
 pen_step, pen_stay,  in    8      penalties
 pen_skip
 model_load           in    1      ``CTRL.model_load``

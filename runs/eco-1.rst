@@ -20,30 +20,30 @@ The RTL and the bench change only as patches on copies.
 Change
 ------
 
-==========================  ===============================================
-part                        what it does
-==========================  ===============================================
-``eco/clock_invert.patch``  ``bcfe_clock_invert`` as ``u_inv``
-                            (``sg13g2_inv_1``) and ``u_mux``
-                            (``sg13g2_mux2_1``: A0 inverted TCK, A1 TCK,
-                            S ``test_mode``), on a copy of the RTL in
-                            ``build/bcfe_eco1/rtl/``
-``eco/tap_test_mode.patch`` the ``tap`` test reads IDCODE with
-                            ``test_mode`` high and checks that TDO then
-                            moves on the rising edge of TCK, on a copy of
-                            the bench
-``flow/eco1.tcl``           route step: the xnor out, the two cells in,
-                            placed by query, four nets rerouted; final
-                            step: fill, antenna check, database, netlists
-                            and LEF
-``flow/eco1_timing.tcl``    every mode at both corners on the extracted
-                            routes; fails on any negative slack
-``flow/eco1.mk``            the stages, and the release's view rules on
-                            the ECO's build folder
-``signoff/bcfe_eco1.toml``  the same locked limits, ``[frozen]`` on the
-                            release's final database, goals on the frozen
-                            figures
-==========================  ===============================================
+============================  ===============================================
+part                          what it does
+============================  ===============================================
+``eco/clock_invert.patch``    ``bcfe_clock_invert`` as ``u_inv``
+                              (``sg13g2_inv_1``) and ``u_mux``
+                              (``sg13g2_mux2_1``: A0 inverted TCK, A1 TCK,
+                              S ``test_mode``), on a copy of the RTL in
+                              ``build/bcfe_eco1/rtl/``
+``eco/tap_test_mode.patch``   the ``tap`` test reads IDCODE with
+                              ``test_mode`` high and checks that TDO then
+                              moves on the rising edge of TCK, on a copy of
+                              the bench
+``flow/eco1.tcl``             route step: the xnor out, the two cells in,
+                              placed by query, four nets rerouted; final
+                              step: fill, antenna check, database, netlists
+                              and LEF
+``flow/eco1_timing.tcl``      every mode at both corners on the extracted
+                              routes; fails on any negative slack
+``flow/eco1.mk``              the stages, and the release's view rules on
+                              the ECO's build folder
+``signoff/bcfe_eco1.toml``    the same locked limits, ``[frozen]`` on the
+                              release's final database, goals on the frozen
+                              figures
+============================  ===============================================
 
 The patched copy was synthesized by the release's own script
 (``flow/synth.tcl``, 2 min 51 s). Its netlist names the new cells
@@ -224,5 +224,108 @@ outside the date fields).
 Sign-off
 --------
 
-To be filled in from the run of ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record``.
+Run: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the checkout of
+8359dfb on 2026-12-26, started at 08:30 on the build that the stages above
+made. ``make eco1-handoff`` found every stage current and rebuilt nothing,
+and the command read ``build/bcfe_eco1``'s synthesized netlist, final
+database, GDS and views, with ``build/bcfe/9_final.odb`` as the start of
+``[frozen]``. The later commits of this release change records, documents
+and two recipes of ``flow/eco1.mk`` (the self-test target, and the
+synthesis call, which now passes the ECO's make settings), and no stage
+input. The command ended at 12:05 (3 h 35 min)::
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  frozen       9 of 9 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        5 of 5 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   46 of 46 items passed
+   PASS  slack        99 of 99 items passed
+   PASS  corners      21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  40 of 40 items passed
+   PASS  clocks       55 of 55 items passed
+   PASS  sdc          54 of 54 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  mutants      2 of 2 items passed (survivors 25, 96 and 107)
+   PASS  drc          3 of 3 items passed, 12863 s
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bcfe_eco1: 31 passed; not applicable: levels, faults, record
+
+The goals read ``cells_added`` 2 (at most 2), ``cells_removed`` 1 (at most
+1), ``cells_moved`` 0 (at most 0) and ``nets_rerouted`` 6 (at most 12),
+with ``bench_job_cycles`` 3,101 and the die at 7,005,643 um2. ``frozen``
+kept ports, pins, pin order, outline, placement, clock tree, logic and
+netlist with the two exceptions above. Every setup and hold figure of the
+15 modes and corners (typical included) equals release 1.3's to the
+picosecond: setup +0.0419 ns and hold +0.0908 ns at worst. Power is
+67.9852 mW (67.9850 in release 1.3), the drop 3.27 mV on VDD (0.30%) and
+3.68 mV on VSS (0.34%). The mean TCK arrival at its registers moved by
+2.5 ps at slow (0.8236 to 0.8211 ns in func), the only clock figure that
+the change touched beyond the fifth decimal. The DRC ran
+862 KLayout rules with 0 markers, and the GDS holds every wire and cell of
+the database. Part 0 of the extra rules ended at 12:04, 3 h 7 min after it
+started, within the six hours of ``patience = 2``; part 4 (LU.c) ended at
+11:20. The kit's density rules were not run, as in release 1.3, and the
+block has no metal fill. ``--record`` added 16 rows under ``bcfe_eco1`` to
+``runs/signoff.csv`` (``synth_cells`` 102,204, the patched copy's
+netlist) and left release 1.3's rows as they were.
+
+Final checks
+------------
+
+The ``make signoff`` target then ran ``make eco1-final-checks`` on the same
+build, and every check and self-test passed; the target ended at 12:21 with
+no error (3 h 51 min in all):
+
+- ``check_floorplan.py``: pass on the ECO's final database (60.4%); its
+  self-tests on release 1.3's placed database fail as they must.
+- ``check_scan.py``: pass, 64 chains of 233 to 234 flops, 14,949 flops, 2
+  lockup latches, now tracing the mux inverter in shift (it had failed six
+  TAP flops as untraceable before it knew the mux); fails with a lockup
+  latch bypassed.
+- Scan shift simulation through the spreader, every chain and the
+  compactor: pass (936 shift cycles); fails with two flops of chain 0
+  swapped in its expectation.
+- Four-state reset: passes on the patched RTL, the ECO's synthesized netlist
+  (102,204 cells) and its final netlist; fails with the reset of
+  ``res_last`` removed.
+- ``check_targets.py``: pass, utilization 60.45%, hold buffers 3,699
+  (60,385 um2, 2.66%), no signal wire above Metal5, three supply taps of
+  each net on the north and south edges; each self-test fails.
+- Abstract check: passes at both corners within 0.030 ns (``tap_out`` hold
+  -0.0015 ns at slow, -0.0009 ns at fast); the self-test rejects the
+  damaged slow view.
+- The ECO's timing check fails, as it must, on the routed ECO with three
+  times its extracted capacitance (``func at slow: setup -6.3149 ns, hold
+  -1.0793 ns``).
+
+Not run
+-------
+
+The release's own flow stages were not rebuilt from an empty folder in this
+session. They are release 1.3's, whose second build from an empty folder
+matched byte for byte (run record *Release 1.3: sign-off of 5beb6c4 with
+the decks' patience doubled*), and none of their inputs changed. The ECO's
+timing check and the sign-off time the slow and fast corners; the typical
+corner is timed by the sign-off only. No chip-level timing with the new
+views was run beyond the abstract check's one-instance top.

@@ -109,4 +109,6 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-26  4107c0f  ECO 1       +0.042   0           +0.091            0     2.272 mm2   eco-1.rst
                      (routed,
                      own STA)
+2026-12-26  8359dfb  sign-off    passes   0           passes            0     2.272 mm2   eco-1.rst
+                     (ECO 1)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

@@ -15,3 +15,19 @@ bcfe,setup_slack_ns,0.041908
 bcfe,synth_cells,102053
 bcfe,timed_endpoints,184884
 bcfe,wire_length_um,8.96878e+06
+bcfe_eco1,bench_job_cycles,3101
+bcfe_eco1,bench_traffic_end_ns,634839
+bcfe_eco1,bench_traffic_start_ns,432405
+bcfe_eco1,cell_area_um2,2.27165e+06
+bcfe_eco1,core_area_um2,6.88807e+06
+bcfe_eco1,die_area_um2,7.00564e+06
+bcfe_eco1,excepted_endpoints,6609
+bcfe_eco1,exceptions,25
+bcfe_eco1,hold_slack_ns,0.090829
+bcfe_eco1,max_delays_ns,8.696
+bcfe_eco1,period_ns,8.6955
+bcfe_eco1,power_mw,67.9852
+bcfe_eco1,setup_slack_ns,0.041908
+bcfe_eco1,synth_cells,102204
+bcfe_eco1,timed_endpoints,184884
+bcfe_eco1,wire_length_um,8.96879e+06

@@ -18,10 +18,15 @@ red, rest of the aligner blue, other named flops orange, unnamed logic and
 fill grey, macros dark grey. The pin channels between the SRAM rows carry
 wiring only.
 
-**Status: release 1.3 is signed off at 5beb6c4. ECO 1 (release 1.4) is
-built, its own timing check of every mode and corner and its abstract check
-pass, and its sign-off on `signoff/bcfe_eco1.toml` has not yet ended** (run
-record *ECO 1: one-slew TAP clock inverter, release 1.4*).
+**Status: release 1.4 (ECO 1) is signed off.** `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` of 8359dfb gave SIGNOFF PASS bcfe_eco1 (31 checks
+passed; not applicable: levels, faults, record) on 2026-12-26, and `make
+eco1-final-checks` passed in the same run (run record *ECO 1: one-slew TAP
+clock inverter, release 1.4*). The commits after 8359dfb change records,
+documents and two recipes of `flow/eco1.mk`, no stage input. The DRC left
+out the kit's density rules, which the configuration does not ask for: the
+block has no metal fill, and sign-off prints "density was not checked" (see
+the integration notes, Outline and pins). `signoff/pending` is empty.
 
 The hand-off is ECO 1's database, `build/bcfe_eco1/9_final.odb`, and its
 views in `build/bcfe_eco1/handoff/`, which `make signoff` builds and signs
@@ -103,22 +108,24 @@ report, a review or a failing test, written in its commit.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,053 cells in the synthesized netlist, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
+| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,204 cells in the synthesized netlist of release 1.4 (ECO 1's patched RTL), 102,053 in release 1.3's, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 8359dfb release 1.4 (`runs/eco-1.rst`); 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%) | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%), 60.45% after ECO 1 | 8359dfb release 1.4 (`runs/eco-1.rst`); 531f197 release 1.2 (`runs/release-1.2.rst`), the build that releases 1.3 and 1.4 start from |
 | placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 69997fb `runs/release-1.1.rst` |
 | global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 48b4c8f `runs/closure-1.rst` |
-| detailed routing | no DRC marker | 0 routing markers; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
-| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99); -0.379 ns on release 1.0 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
-| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55); largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
-| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
-| antennas | none | 0 nets at sign-off | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
-| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; three survivors printed (24, 96, 107), each analysed in `runs/bench-mutants.rst` | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
+| detailed routing | no DRC marker | 0 routing markers, also after ECO 1's reroute; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
+| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99), setup +0.042 ns and hold +0.091 ns at worst, the same after ECO 1; -0.379 ns on release 1.0 | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
+| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55), releases 1.3 and 1.4; largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
+| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database, the same after ECO 1 | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
+| antennas | none | 0 nets at sign-off | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
+| routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; three survivors printed (25, 96, 107 on release 1.4; 24, 96, 107 on release 1.3, the same three), each analysed in `runs/bench-mutants.rst`; ECO 1's new survivor 4 is caught by the patched `tap` test | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
+| abstract views | the LEF and Liberty views time each interface as the block does | every interface within 0.025 ns at both corners, `tap_out` hold -0.0015 ns at slow (check at 0.030 ns); +0.056 ns on release 1.3 | 8359dfb release 1.4 (`runs/eco-1.rst`), `make check-abstract` |
+| ECO 1 change | no unchanged cell moved, cells added and removed as the patch needs, rerouted nets bounded | 2 cells added (at most 2), 1 removed (at most 1), 0 moved, 6 nets rerouted (at most 12), fill aside | 8359dfb release 1.4 (`runs/eco-1.rst`), sign-off's `frozen` and `goals` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
