@@ -202,7 +202,8 @@ status  name            case
 2       ``BAD_LENGTH``  ``job_last`` came early or late
 3       ``NO_CHUNK``    reuse set, and no valid chunk, or ``N`` differs
                         from the chunk's count
-4       ``NO_MODEL``    the pore model is not marked loaded
+4       ``NO_MODEL``    the pore model was not marked loaded when the
+                        header was taken
 0       ``OK``          the job is aligned
 ======  ==============  ===============================================
 

@@ -7,44 +7,44 @@ events and results is in the function specification.
 Ports
 -----
 
-=====================  ====  =====  ===========  ===================================
-port                   dir   width  clock        meaning
-=====================  ====  =====  ===========  ===================================
-``core_clk``           in    1                   core clock, 115 MHz
-``core_rst_n``         in    1                   core reset, active low
-``axi_clk``            in    1                   AXI clock, 57.5 MHz, rising edges
-                                                 aligned with ``core_clk``
-``axi_rst_n``          in    1                   AXI reset, active low
-``jtag_tck``           in    1                   TAP clock, up to 20 MHz
-``jtag_trst_n``        in    1                   TAP reset, active low
-``jtag_tms``           in    1     ``jtag_tck``  TAP mode select
-``jtag_tdi``           in    1     ``jtag_tck``  TAP data in
-``jtag_tdo``           out   1     ``jtag_tck``  TAP data out, changes on the falling edge
-``smp_valid``          in    1     core          sample valid
-``smp_channel``        in    9     core          sample channel
-``smp_data``           in    12    core          sample value, unsigned
-``raw_in_valid``       in    1     core          raw capture valid
-``raw_in_data``        in    128   core          raw capture data
-``raw_out_valid``      out   1     core          ``raw_in_valid`` two cycles later
-``raw_out_data``       out   128   core          ``raw_in_data`` two cycles later
-``evt_valid``          out   1     core          event word valid
-``evt_ready``          in    1     core          event word taken
-``evt_data``           out   64    core          event word
-``job_valid``          in    1     core          job word valid
-``job_ready``          out   1     core          job word taken
-``job_data``           in    64    core          job word
-``job_last``           in    1     core          last word of a job
-``res_valid``          out   1     core          result word valid
-``res_ready``          in    1     core          result word taken
-``res_data``           out   64    core          result word
-``res_last``           out   1     core          last word of a result
-``s_axi_*``            both        ``axi_clk``   AXI4-Lite slave, 12-bit address,
-                                                 32-bit data
-``scan_in``            in    8     shift         scan inputs
-``scan_out``           out   8     shift         scan outputs, 0 unless ``scan_en``
-``scan_en``            in    1                   scan shift enable
-``test_mode``          in    1                   scan test mode
-=====================  ====  =====  ===========  ===================================
+=====================  ====  =====  ============  ===================================
+port                   dir   width  clock         meaning
+=====================  ====  =====  ============  ===================================
+``core_clk``           in    1                    core clock, 115 MHz
+``core_rst_n``         in    1                    core reset, active low
+``axi_clk``            in    1                    AXI clock, 57.5 MHz, rising edges
+                                                  aligned with ``core_clk``
+``axi_rst_n``          in    1                    AXI reset, active low
+``jtag_tck``           in    1                    TAP clock, up to 20 MHz
+``jtag_trst_n``        in    1                    TAP reset, active low
+``jtag_tms``           in    1      ``jtag_tck``  TAP mode select
+``jtag_tdi``           in    1      ``jtag_tck``  TAP data in
+``jtag_tdo``           out   1      ``jtag_tck``  TAP data out, changes on the falling edge
+``smp_valid``          in    1      core          sample valid
+``smp_channel``        in    9      core          sample channel
+``smp_data``           in    12     core          sample value, unsigned
+``raw_in_valid``       in    1      core          raw capture valid
+``raw_in_data``        in    128    core          raw capture data
+``raw_out_valid``      out   1      core          ``raw_in_valid`` two cycles later
+``raw_out_data``       out   128    core          ``raw_in_data`` two cycles later
+``evt_valid``          out   1      core          event word valid
+``evt_ready``          in    1      core          event word taken
+``evt_data``           out   64     core          event word
+``job_valid``          in    1      core          job word valid
+``job_ready``          out   1      core          job word taken
+``job_data``           in    64     core          job word
+``job_last``           in    1      core          last word of a job
+``res_valid``          out   1      core          result word valid
+``res_ready``          in    1      core          result word taken
+``res_data``           out   64     core          result word
+``res_last``           out   1      core          last word of a result
+``s_axi_*``            both         ``axi_clk``   AXI4-Lite slave, 12-bit address,
+                                                  32-bit data
+``scan_in``            in    8      shift         scan inputs
+``scan_out``           out   8      shift         scan outputs, 0 unless ``scan_en``
+``scan_en``            in    1                    scan shift enable
+``test_mode``          in    1                    scan test mode
+=====================  ====  =====  ============  ===================================
 
 The streams follow the usual valid/ready rule: a word moves in a cycle in
 which both are high, and a source holds its word and valid until then. The
@@ -54,7 +54,8 @@ value while ``raw_out_valid`` is low.
 Registers
 ---------
 
-Byte addresses, 32-bit registers. Bits not listed read 0 and ignore writes.
+Byte addresses, 32-bit registers. Address bits 1:0 are ignored. Bits not
+listed read 0 and ignore writes.
 
 ======  ================  ====  ==========  ====================================
 addr    name              type  reset       fields
@@ -68,7 +69,8 @@ addr    name              type  reset       fields
                                             access is allowed now;
                                             [2] ``chunk_valid``;
                                             [3] ``sweep_busy``;
-                                            [4] ``mbist_active``;
+                                            [4] ``mbist_active``: the SRAMs
+                                            are on their BIST ports;
                                             [5] ``aligner_busy``
 0x008   ``ID``            RO    0xBCFE0001  block identifier
 0x010   ``SEG_TH_SHORT``  RW    0x0240      [15:0] short window threshold, Q12.4
@@ -90,6 +92,7 @@ addr    name              type  reset       fields
 ======  ================  ====  ==========  ====================================
 
 Counters saturate at 0xFFFF. Writes honour ``s_axi_wstrb`` byte by byte.
+The aligner takes ``PENALTY`` when a job's alignment starts.
 
 ``model_loaded`` is set when a write changes ``CTRL.model_load`` from 1 to 0,
 and cleared by a core reset and by an MBIST entry. ``model_access`` is high
@@ -98,7 +101,7 @@ loaded or aligned. A ``PM_DATA`` read or write is performed only while
 ``model_access`` is high; otherwise it is answered with SLVERR and changes
 nothing. Every ``PM_DATA`` access that is performed increments ``PM_ADDR``,
 wrapping from 4095 to 0. A read returns the entry at ``PM_ADDR`` before the
-increment.
+increment. A core reset keeps the pore-model words.
 
 AXI4-Lite behaviour
 -------------------
@@ -113,7 +116,9 @@ AXI4-Lite behaviour
 - Unmapped addresses read 0 with OKAY; writes to them and to read-only
   registers are ignored with OKAY.
 - While the core is in reset, no transfer is accepted, and a transfer that
-  was accepted before the core reset is answered with SLVERR.
+  was accepted before the core reset and is not yet answered is answered
+  with SLVERR. A transfer answered SLVERR because of a core reset may have
+  been performed.
 - A register write is performed whole or not at all, whatever either reset
   does.
 
@@ -121,8 +126,8 @@ Ordering where requests meet
 ----------------------------
 
 - Pore-model access and the aligner never meet: access is refused until the
-  aligner has drained at a job boundary, and ``job_ready`` stays low while
-  ``CTRL.model_load`` is 1.
+  aligner has drained at a job boundary, and ``job_ready`` stays low at a
+  job header while ``CTRL.model_load`` is 1.
 - Two samples of one channel less than 32 cycles apart: the second is
   dropped. Samples of different channels never collide.
 - Event words leave in the order in which events close.
@@ -137,31 +142,37 @@ Resets
 ------
 
 Each reset is asserted asynchronously. ``core_rst_n`` and ``axi_rst_n`` are
-released through two-flop synchronizers in their own clock. The flops on both
-sides of the AXI crossing are cleared synchronously by a reset whose
-assertion has also passed a synchronizer, so no crossing flop changes between
-clock edges.
+released through two-flop synchronizers in their own clock. Every unit leaves
+reset at the fourth rising edge of ``core_clk`` after ``core_rst_n`` rises.
+Samples and raw words presented before that edge are ignored, and the 512
+cycles from it are the zero sweep. The flops on both sides of the AXI
+crossing are cleared synchronously by a reset whose assertion has also passed
+a synchronizer, so no crossing flop changes between clock edges.
 
-==============  =================================  ==================================
-reset           minimum length                     what it does alone
-==============  =================================  ==================================
-``core_rst_n``  4 ``core_clk`` cycles, then 512    Clears the segmenter, aligner,
-                cycles of zero sweep after         registers, raw bus, MBIST control.
-                release                            Registers return to reset values,
-                                                   the model is not loaded and the
-                                                   chunk is invalid. Jobs and results
-                                                   in flight are cut: the DMA channels
-                                                   must be reset with it. Open AXI
-                                                   transfers end with SLVERR.
-``axi_rst_n``   4 ``axi_clk`` cycles               Returns the AXI slave to idle and
-                                                   drops any response it owes. A
-                                                   register access already passed to
-                                                   the core completes there whole.
-``jtag_trst_n`` 50 ns                              Puts the TAP in Test-Logic-Reset
-                                                   with IDCODE selected and clears
-                                                   the MBIST run bit, which ends an
-                                                   MBIST run as its normal exit does.
-==============  =================================  ==================================
+===============  =================================  ==================================
+reset            minimum length                     what it does alone
+===============  =================================  ==================================
+``core_rst_n``   4 ``core_clk`` cycles, then 512    Clears the segmenter, aligner,
+                 cycles of zero sweep after         registers, raw bus, MBIST control.
+                 release                            Registers return to reset values,
+                                                    the model is not loaded and the
+                                                    chunk is invalid. Jobs and results
+                                                    in flight are cut: the DMA channels
+                                                    must be reset with it. Open AXI
+                                                    transfers end with SLVERR. Clears
+                                                    ``raw_out_valid``; ``raw_out_data``
+                                                    holds. An MBIST run in progress
+                                                    starts again from the drain, since
+                                                    the run bit in the TAP stays 1.
+``axi_rst_n``    4 ``axi_clk`` cycles               Returns the AXI slave to idle and
+                                                    drops any response it owes. A
+                                                    register access already passed to
+                                                    the core completes there whole.
+``jtag_trst_n``  50 ns                              Puts the TAP in Test-Logic-Reset
+                                                    with IDCODE selected and clears
+                                                    the MBIST run bit, which ends an
+                                                    MBIST run as its normal exit does.
+===============  =================================  ==================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``job_ready``, ``evt_valid``, ``res_valid`` are low while the core is in
@@ -177,7 +188,8 @@ boundary register, so EXTEST and SAMPLE are not implemented.
 instruction   code    length  data register
 ============  ======  ======  ===============================================
 IDCODE        0010    32      0x1BCFE001, selected after Test-Logic-Reset
-MBIST_CTRL    1000    1       ``run``: 1 starts the MBIST, 0 ends it
+MBIST_CTRL    1000    1       ``run``: 1 starts the MBIST, 0 ends it;
+                              captures ``run``
 MBIST_STATUS  1001    16      [13:0] fail flag per macro, [14] done, [15] busy
 BYPASS        1111    1       bypass; every unlisted code selects it too
 ============  ======  ======  ===============================================

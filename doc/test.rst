@@ -112,16 +112,18 @@ A run goes as follows, with ``core_clk`` running at 115 MHz and
    With traffic, the drain adds the time to finish every job already
    accepted and send its result.
 4. Load MBIST_STATUS and shift out its 16 bits until ``done`` is 1. ``busy``
-   is 1 from the start of the drain to the end of the exit.
+   is 1 from the start of the drain until the ports have switched back after
+   ``run`` falls.
 5. Read the fail flags, in the order ``u_cs0`` to ``u_cs3``, ``u_pm0`` to
    ``u_pm3``, ``u_tb0`` to ``u_tb3``, ``u_ev0``, ``u_ev1``. A macro that
    returned a wrong word on any read has its flag set. The flags and
-   ``done`` are cleared when the controller returns to idle, so read them
-   before the next step.
+   ``done`` hold until the next run starts or a core reset.
 6. Load MBIST_CTRL and shift 0. The ports switch back with an idle cycle on
-   each side, the segmenter clears the channel state (512 cycles), and the
-   block resumes. The pore model must be loaded again, and the event chunk is
-   invalid.
+   each side and ``busy`` falls. The segmenter then clears the channel state
+   (512 cycles, shown by ``STATUS.sweep_busy``), and the block resumes. The
+   pore model must be loaded again, and the event chunk is invalid. If
+   ``run`` falls before the March starts, the drain still completes and the
+   exit follows as after a March.
 
 A failing macro changes nothing else in the block: the March still runs to
 its end and ``done`` still rises. What to do with a slice whose flags are not
