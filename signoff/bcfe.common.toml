@@ -4,26 +4,6 @@ related_clocks = [["core_clk", "axi_clk"]]
 # Two parts of the extra DRC rules ran over two hours on this die, near the decks' three-hour time-out
 patience = 2
 
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["flow/sdc/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["flow/sdc/mbist.sdc"]
-
-[[mode]]
-name = "jtag"
-sdc = ["flow/sdc/jtag.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -46,13 +26,7 @@ from = ["mbist_status", "hold"]
 to = ["u_tap.u_status_sync.meta*"]
 reason = "MBIST status into TCK, asynchronous to core_clk"
 
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["func", "mbist", "jtag"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in their own clock"
-
+# Resets in the test modes
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]

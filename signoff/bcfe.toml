@@ -1,5 +1,5 @@
 # bcfe, one flat block in IHP SG13G2: the released build
-include = "signoff/bcfe.common.toml"
+include = ["signoff/bcfe.common.toml", "signoff/bcfe.modes.toml"]
 design = "design.json"
 
 [files]

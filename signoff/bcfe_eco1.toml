@@ -1,5 +1,5 @@
 # bcfe after ECO 1 on release 1.3: the TAP's clock inverter as an inverter and a mux
-include = "signoff/bcfe.common.toml"
+include = ["signoff/bcfe.common.toml", "signoff/bcfe.modes.toml"]
 design = "eco/bcfe_eco1.json"
 
 [files]
