@@ -27,7 +27,7 @@ SDC = $(sort $(wildcard flow/sdc/*.sdc))
 # A constraint that names nothing shows only as a warning: fail the stage on it.
 UNMATCHED = ! grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches nothing)' 
 
-.PHONY: all synth floorplan scan pdn global place early check-floorplan check-floorplan-selftest ci ci-function ci-flow ci-eco1 clean FORCE
+.PHONY: all synth floorplan scan pdn global place early check-floorplan check-floorplan-selftest ci ci-function ci-flow ci-eco1 ci-eco2 clean FORCE
 all: groute
 
 synth: $(BUILD)/1_synth.v
@@ -82,6 +82,7 @@ include flow/route.mk
 include flow/checks.mk
 include flow/finish.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 # Constraints and taps on the placed database, in every mode
 early: $(BUILD)/5_place.odb
@@ -101,7 +102,7 @@ check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DB)
 # placed database. The two halves share the machine, so each gets its own thread count.
 CI_FUNCTION_THREADS ?= 6
 ci:
-	$(MAKE) -j3 ci-function ci-flow ci-eco1
+	$(MAKE) -j4 ci-function ci-flow ci-eco1 ci-eco2
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
@@ -122,6 +123,10 @@ ci-flow:
 ci-eco1: eco1-rtl
 	$(SIGNOFF) run signoff/bcfe_eco1.toml -j 2 --only lock,design,bench --out build/signoff-ci-eco1
 
+# ECO 2's RTL, release 1.4's with ECO 2's patches (flow/eco2.mk), through its bench; its design names the constraint copy
+ci-eco2: eco2-rtl $(ECO2_SDC_FILES)
+	$(SIGNOFF) run signoff/bcfe_eco2.toml -j 2 --only lock,design,bench --out build/signoff-ci-eco2
+
 # Whole sign-off of the hand-off, ECO 1 on release 1.3 (flow/eco1.mk): the release's stages, the ECO
 # and its hand-off views, the sign-off command on the ECO's configuration, and our own checks on the
 # ECO's final database and netlist. The own checks run whatever the verdict, and the target fails if
@@ -131,11 +136,17 @@ FINAL_DB = $(BUILD)/9_final.odb
 FINAL_TARGETS_LOG ?= $(LOGS)/8_skew.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures (a whole run only)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-release final-checks
+.PHONY: signoff signoff-eco2 signoff-release final-checks
 signoff:
 	$(MAKE) eco1-handoff
 	status=0; $(SIGNOFF) run signoff/bcfe_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) eco1-final-checks || status=1; exit $$status
+
+# ECO 2 on release 1.4 (flow/eco2.mk), the same way
+signoff-eco2:
+	$(MAKE) eco2-handoff
+	status=0; $(SIGNOFF) run signoff/bcfe_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	  $(MAKE) eco2-final-checks || status=1; exit $$status
 
 # Release 1.3 was held to an abstract check tolerance of 0.120 ns, since its xnor clock inverter left
 # TDO hold 0.056 ns apart at the slow corner

@@ -12,6 +12,9 @@ SDC_DIR ?= flow/sdc
 MODES ?= func shift capture mbist jtag
 CORNERS ?= slow fast
 HANDOFF = $(BUILD)/handoff
+# An ECO names its own copy of the views' script, and what else its views depend on
+FINAL_TCL ?= flow/final.tcl
+VIEWS_STAMP_EXTRA ?=
 PYTHON_EXE ?= python3
 
 # timing ECO on the routed database
@@ -75,7 +78,7 @@ $(BUILD)/extract_script.stamp: FORCE
 $(BUILD)/spef_corner.stamp: FORCE
 	@$(STAMP) $@ flow/spef_corner.py
 $(BUILD)/views.stamp: FORCE
-	@$(STAMP) $@ flow/final.tcl flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc)
+	@$(STAMP) $@ $(FINAL_TCL) flow/liberty.tcl $(wildcard $(SDC_DIR)/*.sdc) $(VIEWS_STAMP_EXTRA)
 $(BUILD)/pin_order.stamp: FORCE
 	@$(STAMP) $@ flow/pin_order.py
 $(BUILD)/gds.stamp: FORCE
@@ -123,12 +126,12 @@ $(HANDOFF)/$(DESIGN)_pg.v: $(BUILD)/9_final_pg.v
 
 # Parasitics, timing report and port slack, one corner a session
 $(HANDOFF)/$(DESIGN)_%.spef $(BUILD)/reports/ports_%.txt: $(BUILD)/9_final.odb $(BUILD)/views.stamp
-	time FINAL_STEP=corner FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final_$*.log
+	time FINAL_STEP=corner FINAL_CORNER=$* EXTRACTION_SCALE=$(EXTRACTION_SCALE_$*) $(OPENROAD) $(FINAL_TCL) 2>&1 | tee $(LOGS)/9_final_$*.log
 	@$(UNMATCHED) $(LOGS)/9_final_$*.log
 
 # Liberty view and clock trees of one corner, in a session of its own
 $(HANDOFF)/$(DESIGN)_%.lib $(BUILD)/reports/clocks_%.txt: $(HANDOFF)/$(DESIGN)_%.spef $(BUILD)/views.stamp
-	time FINAL_STEP=liberty FINAL_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_liberty_$*.log
+	time FINAL_STEP=liberty FINAL_CORNER=$* $(OPENROAD) $(FINAL_TCL) 2>&1 | tee $(LOGS)/9_liberty_$*.log
 	@$(UNMATCHED) $(LOGS)/9_liberty_$*.log
 
 $(HANDOFF)/pin_order.txt: $(BUILD)/9_final.odb $(BUILD)/pin_order.stamp
@@ -136,7 +139,7 @@ $(HANDOFF)/pin_order.txt: $(BUILD)/9_final.odb $(BUILD)/pin_order.stamp
 
 # Constraints of one mode, written against the final tree with the slow corner's parasitics
 $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef $(BUILD)/views.stamp
-	time FINAL_STEP=mode FINAL_MODE=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_sdc_$*.log
+	time FINAL_STEP=mode FINAL_MODE=$* $(OPENROAD) $(FINAL_TCL) 2>&1 | tee $(LOGS)/9_sdc_$*.log
 	@$(UNMATCHED) $(LOGS)/9_sdc_$*.log
 
 # The final database is named as well: the DEF is written by its recipe, and on a build whose final
