@@ -83,6 +83,7 @@ include flow/checks.mk
 include flow/finish.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/r15.mk
 
 # Constraints and taps on the placed database, in every mode
 early: $(BUILD)/5_place.odb

@@ -125,7 +125,7 @@
  
    input  logic [11:0] s_axi_awaddr,
    input  logic        s_axi_awvalid,
-@@ -47,7 +49,7 @@
+@@ -47,27 +49,28 @@
  
    logic awready_q;
    logic arready_q;
@@ -134,7 +134,11 @@
    logic write_pending;
    logic can_accept;
    logic write_fire;
-@@ -58,16 +60,17 @@
+   logic read_fire;
+-  logic core_reset_seen;
++  logic core_intact;
+   logic core_lost;
+   logic answer;
    logic [1:0] answer_resp;
  
    // Acceptance
@@ -158,23 +162,36 @@
        awready_q <= 1'b0;
        arready_q <= 1'b0;
      end else begin
-@@ -83,10 +86,11 @@
+@@ -82,18 +85,20 @@
+   assign write_fire = awready_q & write_pending;
    assign read_fire = arready_q & s_axi_arvalid;
  
-   // Core reset seen
+-  // Core reset seen
 -  // Set asynchronously by the core reset, so that a transfer handed over in
 -  // the cycles before core_up falls is still answered with SLVERR.
 -  always_ff @(posedge clk or negedge core_rst_n) begin
 -    if (!core_rst_n) begin
-+  // Set at the edge after the synchronized core reset falls, so that a
+-      core_reset_seen <= 1'b1;
++  // Core intact
++  // Cleared at the edge after the synchronized core reset falls, so that a
 +  // transfer handed over in the cycles before core_up falls is still
-+  // answered with SLVERR.
++  // answered with SLVERR. It is kept high while no core reset has been
++  // seen, the polarity of the flop that the released layout holds for it.
 +  always_ff @(posedge clk) begin
 +    if (!core_rst_sync_n) begin
-       core_reset_seen <= 1'b1;
++      core_intact <= 1'b0;
      end else if (!req_valid) begin
-       core_reset_seen <= 1'b0;
-@@ -121,30 +125,37 @@
+-      core_reset_seen <= 1'b0;
++      core_intact <= 1'b1;
+     end
+   end
+ 
+-  assign core_lost = core_reset_seen | !core_up;
++  assign core_lost = !core_intact | !core_up;
+   assign answer = req_valid & (core_lost | core_ack);
+   assign answer_resp = (core_lost | core_error) ? RESP_SLVERR : RESP_OKAY;
+ 
+@@ -121,30 +126,37 @@
    end
  
    // Responses

@@ -155,7 +155,7 @@ if {$step eq "route"} {
     # The asynchronous clear of a register becomes a tie to 1
     proc tie_reset {register tag} {
         set tie [add_cell sg13g2_tiehi eco2_tie_$tag $register]
-        set net [add_net eco2_tie_$tag]
+        set net [add_net eco2_high_$tag]
         [$tie findITerm L_HI] connect $net
         reconnect [$register findITerm RESET_B] $net
     }
@@ -214,8 +214,8 @@ if {$step eq "route"} {
         tie_reset $register $tag
     }
 
-    # Core reset seen: synthesis keeps it inverted in a flop that clears, so a clear of the stored
-    # value at the edge after the synchronized core reset falls sets it
+    # The flop of u_axi.core_reset_seen holds the inverted flag, the RTL's core_intact: it is now
+    # cleared at the edge after the synchronized core reset falls
     set seen [find_register u_axi.core_reset_seen]
     lappend old_resets [[$seen findITerm RESET_B] getNet]
     gate_data $seen core_reset_seen $core_sync
