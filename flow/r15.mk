@@ -5,13 +5,14 @@
 #   bench: ECO 1's tap test and the reset and MBIST tests
 #   constraints: the flow's case analysis on ECO 1's clock mux (eco/flow_sdc.patch) and the reset
 #   comment (eco/resets_sdc.patch)
+#   scan stitching: traces the clock through ECO 1's clock mux in test mode (eco/scan_stitch.patch)
 #   views: each corner's SPEF at its sign-off scale (eco/handoff_corners.patch)
 
 R15 ?= build/bcfe_r15
 R15_TREE = build/r15_tree
 R15_COPIED = Makefile design.json flow scripts tests rtl tb
 R15_ROOT_PATCHES = $(ECO2_PATCHES) $(ECO2_BENCH_PATCHES) $(ECO2_FLOW_PATCH)
-R15_FLOW_PATCHES = eco/flow_sdc.patch $(ECO2_SDC_PATCH)
+R15_FLOW_PATCHES = eco/flow_sdc.patch eco/scan_stitch.patch $(ECO2_SDC_PATCH)
 R15_SOURCES = $(shell git ls-files $(R15_COPIED) 2>/dev/null || find $(R15_COPIED) -type f)
 
 .PHONY: r15-tree r15-place r15-handoff r15-final-checks
