@@ -435,3 +435,76 @@ run (``release-1.1.rst``, ``handoff-abstract.rst``). The runs named are in
        views, pin order, GDS) name a content stamp of them instead.
      - ``eco-1.rst``, Build folder.
      - a new checkout's dates redo nothing (``make handoff``, 15 s)
+
+Release 1.5
+-----------
+
+These cases were found on release 1.4 after its hand-off. Each is mended by
+ECO 2 (``eco/reset_crossing.patch``, ``eco/model_flag.patch`` and the
+hand-off views' script), and its test is in the bench's patch
+``eco/reset_tests.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 21 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 40
+     - ``axi_rst_n`` falling between two ``axi_clk`` edges while a write's
+       ready outputs are high cleared them at once, and the fall of the
+       fire terms reached the request flops through different delays at
+       the next edge, so the core could take a write whose address and data
+       mixed two transfers. A core reset alone dropped the ready outputs
+       between edges while the master was not reset.
+     - serious
+     - The AXI slave has no asynchronous reset. Its ready, valid and
+       reset-seen flops are cleared at an edge by the resets with both
+       edges synchronized, and the AXI ready outputs fall a fixed number
+       of edges after a reset falls.
+     - ``reset_axi``: AXI reset at four offsets beside a write and a read
+       of ``PENALTY``; every run: AXI outputs change only at ``axi_clk``
+       edges.
+     - fails on release 1.4's RTL, passes on release 1.5's (``make ci-eco2``); release 1.5 not yet signed off
+   * - 41
+     - ``core_rst_n`` falling between two ``axi_clk`` edges with a transfer
+       open set the slave's reset-seen flag asynchronously, so the response
+       flop and ``req_valid`` could disagree at the next edge: a second
+       response, none, or OKAY with data partly forced to 0. The core's
+       units, cleared at the fall, were sampled by the crossing flops while
+       they cleared.
+     - serious
+     - The flag is cleared at an edge by the synchronized core reset, and
+       the core's reset copies take the synchronized reset too, so the
+       units clear just after an edge and the slave takes the reset at a
+       later edge.
+     - ``reset_core``: a ``STATUS`` read and a threshold write beside a core
+       reset at three offsets, both phases and five steps, with exactly one
+       response each, held while valid.
+     - fails on release 1.4's RTL, passes on release 1.5's (``make ci-eco2``); release 1.5 not yet signed off
+   * - 42
+     - A ``CTRL`` write from 1 to 0 during an MBIST drain or March marked
+       the erased pore model loaded, so the next job was aligned against
+       zeros.
+     - serious
+     - An MBIST entry clears ``CTRL.model_load``, and no write sets
+       ``model_loaded`` while ``hold`` is high.
+     - ``mbist``: ``CTRL`` written 0 at 0 and 1,500 cycles into a run, and
+       after the exit, each followed by a job that must end ``NO_MODEL``.
+     - fails on release 1.4's RTL, passes on release 1.5's (``make ci-eco2``); release 1.5 not yet signed off
+   * - 43
+     - The hand-off SPEF files, Liberty views, clock table and the abstract
+       check's reference were built from the nominal extraction, while
+       sign-off times the slow corner at 1.12 and the fast corner at 0.88
+       times its capacitance.
+     - moderate
+     - Each corner's hand-off SPEF is written at its sign-off scale by the
+       flow's corner script, and the views of that corner are built from
+       it.
+     - The final checks' abstract check, against the block's timing on
+       the scaled SPEF.
+     - open: release 1.5's views not yet checked

@@ -215,8 +215,11 @@ without it; the loader then consumes words until ``job_last``.
 The chunk is the set of events that a reuse job aligns against. A job without
 the reuse flag makes the chunk invalid when its header is taken, and valid
 again, holding its events, only when its last word arrives with status 0 or
-``NO_MODEL``. A core reset and an MBIST entry also make the chunk invalid.
-So a reuse job after a malformed job, or after MBIST, gets ``NO_CHUNK``.
+``NO_MODEL``. A core reset and an MBIST entry, the cycle in which a rising
+run bit reaches ``core_clk``, also make the chunk invalid, and it stays
+invalid until the MBIST exit ends, whatever job completes in that time. A job
+already taken finishes with the chunk as it was. So a reuse job after a
+malformed job, or after MBIST, gets ``NO_CHUNK``.
 
 Jobs are taken in order and results leave in the same order. The loader may
 take the next job's header and events while the current job is still

@@ -155,9 +155,9 @@ built on those views should keep that much hold margin at TDO.
 Resets
 ------
 
-Each reset is active low and asserted asynchronously. ``core_rst_n`` and
-``axi_rst_n`` are released through two-flop synchronizers in their own clock,
-and ``jtag_trst_n`` clears the TAP directly.
+Each reset is active low. ``core_rst_n`` and ``axi_rst_n`` each pass a
+two-flop synchronizer of both edges in their own clock, so their clocks must
+run while they are low, and ``jtag_trst_n`` clears the TAP directly.
 
 ===============  ===================================  ============================================
 reset            minimum length                       what it clears alone
@@ -182,8 +182,13 @@ stream. After the release the loader expects a job header, and samples are
 dropped and counted for the 512 cycles of the sweep.
 
 No port accepts a transfer while the logic behind it is in reset.
-``job_ready``, ``evt_valid`` and ``res_valid`` are low while the core is in
-reset, and the AXI ready outputs are low while either reset is asserted.
+``job_ready``, ``evt_valid`` and ``res_valid`` are low while the core's units
+are in reset, from just after the second rising edge of ``core_clk`` after
+``core_rst_n`` falls. The AXI ready outputs fall at the second rising edge of
+``axi_clk`` after ``core_rst_n`` falls and at the third after ``axi_rst_n``
+falls, one edge later if the reset falls within an edge's setup and hold
+window, and stay low until the release has passed the synchronizer. The
+response valid outputs fall with the ready outputs at an AXI reset.
 
 Streams
 -------

@@ -61,7 +61,8 @@ listed read 0 and ignore writes.
 addr    name              type  reset       fields
 ======  ================  ====  ==========  ====================================
 0x000   ``CTRL``          RW    0           [0] ``model_load``: hold the aligner
-                                            at the next job boundary;
+                                            at the next job boundary, cleared
+                                            at an MBIST entry;
                                             [1] ``clear_counters``: write 1 to
                                             clear every counter, reads 0
 0x004   ``STATUS``        RO                [0] ``model_loaded``;
@@ -95,7 +96,11 @@ Counters saturate at 0xFFFF. Writes honour ``s_axi_wstrb`` byte by byte.
 The aligner takes ``PENALTY`` when a job's alignment starts.
 
 ``model_loaded`` is set when a write changes ``CTRL.model_load`` from 1 to 0,
-and cleared by a core reset and by an MBIST entry. ``model_access`` is high
+and cleared by a core reset. An MBIST entry, the cycle in which a rising run
+bit reaches ``core_clk``, clears ``CTRL.model_load``, ``model_loaded`` and
+``chunk_valid``. Both flags then stay 0 until the MBIST exit ends, since no
+``CTRL`` write in that time marks the model loaded, and a job already taken
+finishes with the model and chunk as they were. ``model_access`` is high
 while ``CTRL.model_load`` is 1 and the aligner has drained: no job is being
 loaded or aligned. A ``PM_DATA`` read or write is performed only while
 ``model_access`` is high; otherwise it is answered with SLVERR and changes
@@ -141,13 +146,26 @@ Ordering where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously. ``core_rst_n`` and ``axi_rst_n`` are
-released through two-flop synchronizers in their own clock. Every unit leaves
-reset at the fourth rising edge of ``core_clk`` after ``core_rst_n`` rises.
-Samples and raw words presented before that edge are ignored, and the 512
-cycles from it are the zero sweep. The flops on both sides of the AXI
-crossing are cleared synchronously by a reset whose assertion has also passed
-a synchronizer, so no crossing flop changes between clock edges.
+``core_rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer of both
+edges in their own clock, and ``jtag_trst_n`` clears the TAP directly. The
+core's units are cleared just after the second rising edge of ``core_clk``
+after ``core_rst_n`` falls, or the third if it falls within an edge's setup
+and hold window. Every unit leaves reset at the fourth rising edge of
+``core_clk`` after ``core_rst_n`` rises. Samples and raw words presented
+before that edge are ignored, and the 512 cycles from it are the zero sweep.
+The flops on both sides of the AXI crossing are cleared or set only at clock
+edges, after the units, so no crossing flop changes between edges or samples
+a unit while it clears.
+
+The AXI slave takes a core reset at the second rising edge of ``axi_clk``
+after ``core_rst_n`` falls, or the third if it falls within the setup and
+hold window of an ``axi_clk`` edge. A response given before that edge is
+the core's own answer, one given at that edge is the core's answer or SLVERR,
+and every transfer not answered by then is answered once with SLVERR. Every
+AXI output changes only at a rising edge of ``axi_clk``. An AXI reset clears the slave at the third rising edge of
+``axi_clk`` after ``axi_rst_n`` falls, or the fourth if it falls within an
+edge's setup and hold window. Handshakes before that edge complete on both
+sides.
 
 ===============  =================================  ==================================
 reset            minimum length                     what it does alone
@@ -174,9 +192,14 @@ reset            minimum length                     what it does alone
                                                     MBIST run as its normal exit does.
 ===============  =================================  ==================================
 
+A reset held for its minimum length passes its synchronizer, so it reaches
+the units and the slave at the edges given above.
+
 No port accepts a transfer while the logic behind it is in reset:
-``job_ready``, ``evt_valid``, ``res_valid`` are low while the core is in
-reset, and the AXI ready outputs are low while either reset is asserted.
+``job_ready``, ``evt_valid``, ``res_valid`` are low while the core's units
+are in reset. The AXI ready outputs are low from the edge at which the slave
+takes either reset until that reset's release has passed its synchronizer,
+and the response valid outputs from the edge at which it takes an AXI reset.
 
 Test access
 -----------

@@ -61,12 +61,13 @@ to the uncertainty of the crossing paths. TCK crosses into the core through
 two-flop synchronizers only (the MBIST run bit one way, the MBIST status the
 other).
 
-Each domain has its own active-low reset. The core and AXI resets are
-asserted asynchronously and released through two-flop synchronizers. The
-flops on both sides of the AXI crossing take a second form of each reset
-whose assertion is synchronized too, so that an asynchronous reset never
-changes a crossing flop between clock edges and a register write is taken
-whole or not at all. ``jtag_trst_n`` clears the TAP directly, so the TAP
+Each domain has its own active-low reset. The core and AXI resets pass
+two-flop synchronizers of both edges, so that neither reset changes a flop
+between clock edges. The core's units clear just after an edge, through
+their reset copies, and the flops on both sides of the AXI crossing clear at
+a later edge, so no crossing flop samples a unit while it clears, and a
+register write is taken whole or not at all. The AXI slave has no
+asynchronous reset. ``jtag_trst_n`` clears the TAP directly, so the TAP
 follows TMS from the first TCK edge after release. In ``test_mode`` all
 synchronizers are bypassed and the reset pins drive the flops.
 

@@ -3,8 +3,9 @@ Units and internal interfaces
 
 The top module ``bcfe`` (parameter ``NUM_PE``, 12 or 16) holds the SRAM
 wrappers, the reset synchronizers and the units below. Every unit runs on
-``core_clk`` unless stated, with an active-low reset ``rst_n`` that is
-asserted asynchronously and released synchronously. Multi-bit buses are
+``core_clk`` unless stated, with an active-low reset ``rst_n`` that clears
+its flops asynchronously and changes just after a clock edge (the AXI slave
+takes its resets as synchronous clears). Multi-bit buses are
 named as below; one module per file, file name equal to module name, under
 ``rtl/``.
 
@@ -29,8 +30,10 @@ instantiates ``sg13g2_slgcp_1`` (GATE = enable, SCE = scan_en).
 
 ``bcfe_sync2 #(WIDTH)``: two-flop synchronizer, ``clk``, ``rst_n``, ``d``,
 ``q``. ``bcfe_reset_sync``: ``clk``, ``rst_n_in``, ``test_mode``,
-``rst_n_out`` (async assert, two-flop release, bypassed in ``test_mode``),
-and ``rst_n_sync_out`` (assertion synchronized as well, for crossing flops).
+``rst_n_sync_out`` (both edges through two flops, bypassed in
+``test_mode``). The core's reset copies, one per unit, are cleared by its
+output, and the AXI slave and the crossing flops take it as a synchronous
+clear.
 
 Segmenter: ``bcfe_segmenter``
 -----------------------------
@@ -155,8 +158,10 @@ is the patch ``eco/clock_invert.patch``, applied to a copy of the RTL. ``bcfe_mb
 takes ``run`` through a ``bcfe_sync2``, drives ``hold`` to the segmenter,
 aligner and registers, waits for both ``drained``, drives every wrapper's
 BIST side, and returns fail flags, done and busy to the TAP through
-``bcfe_sync2``. On entry it pulses ``mbist_enter`` (clears ``model_loaded``
-and the chunk); on exit it pulses the segmenter's ``sweep_start``.
+``bcfe_sync2``. On entry it pulses ``mbist_enter`` (clears
+``CTRL.model_load``, ``model_loaded`` and the chunk), and ``hold`` keeps
+``model_loaded`` and the chunk at 0 until the exit ends; on exit it pulses
+the segmenter's ``sweep_start``.
 
 Raw bus: ``bcfe_raw_bus``
 -------------------------
