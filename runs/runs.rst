@@ -111,4 +111,9 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      own STA)
 2026-12-26  8359dfb  sign-off    passes   0           passes            0     2.272 mm2   eco-1.rst
                      (ECO 1)
+2026-12-27  828e89b  ECO 2       +0.042   0           +0.091            0     2.272 mm2   release-1.5.rst
+                     (routed,
+                     own STA)
+2026-12-27  828e89b  global pl.  -0.138   -0.985                                             release-1.5.rst
+                     (new run)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

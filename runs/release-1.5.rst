@@ -1,0 +1,196 @@
+Release 1.5: resets at the AXI crossing, the MBIST model flag and hand-off RC
+=============================================================================
+
+Release 1.4 had three faults in its RTL and one hand-off product built
+weaker than the block was signed off (design review cases 40 to 43):
+
+- The AXI slave's ready, response and reset-seen flops took either reset as
+  an asynchronous clear or set. A reset asserted between two ``axi_clk``
+  edges changed the handshake pins at once, and the fall of the fire terms
+  reached the request flops through different delays at the next edge, so
+  the running core could take a write that mixed two transfers. A core
+  reset near an edge could lose, repeat or corrupt the response of an open
+  transfer. The core's units, cleared asynchronously at the fall, were also
+  sampled by the crossing flops while they cleared.
+- A ``CTRL`` write from 1 to 0 during an MBIST drain or March marked the
+  erased pore model loaded.
+- The hand-off SPEF files were written from the nominal extraction, and the
+  Liberty views, clock table and the abstract check's reference were built
+  from them, while sign-off times the slow corner at 1.12 and the fast
+  corner at 0.88 times the nominal capacitance.
+
+Change
+------
+
+The RTL, bench and constraint changes are patches on copies, in the way of
+ECO 1, and the frozen release stays as it is.
+
+================================  ===========================================
+part                              what it does
+================================  ===========================================
+``eco/reset_crossing.patch``      the slave has no asynchronous reset: ready
+                                  flops cleared at an edge by either
+                                  synchronized reset, response valid flags by
+                                  the synchronized AXI reset, the flag
+                                  ``core_intact`` by the synchronized core
+                                  reset; response codes and read data without
+                                  reset; the core's reset copies cleared by
+                                  the synchronized core reset; the release
+                                  stages of both synchronizers removed
+``eco/model_flag.patch``          an MBIST entry clears ``CTRL.model_load``,
+                                  and no write sets ``model_loaded`` while
+                                  ``hold`` is high
+``eco/reset_tests.patch``         the bench's new checks (below) and the
+                                  windows of its reset checks
+``eco/resets_sdc.patch``          the comment of the reset constraints
+``eco/handoff_corners.patch``     the views' script writes each corner's
+                                  hand-off SPEF with ``flow/spef_corner.py``
+                                  at that corner's scale, and reads it for
+                                  the corner's views
+================================  ===========================================
+
+Bench
+-----
+
+The new checks were written from the interface document, in the tests that
+already exercise resets and MBIST, so the bench keeps its twelve runs:
+
+- every run: every AXI output changes only at a rising edge of ``axi_clk``
+  once a reset has acted;
+- ``reset_axi``: a write (and a read) of ``PENALTY`` whose ready has just
+  risen, with ``axi_rst_n`` falling 1.0, 6.087, 11.305 and 16.392 ns after
+  that edge; the register holds exactly the old or the new value, and no
+  response follows until a new transfer;
+- ``reset_core``: 120 cases of a ``STATUS`` read or a threshold write beside
+  a core reset (three offsets in the cycle, both phases against
+  ``axi_clk``, steps -1 to 3 from the ready edge, response ready high or
+  held low), with exactly one response each, resp and data held while
+  valid, OKAY before the slave's reset edge, OKAY or SLVERR at it and SLVERR
+  after it;
+- ``mbist``: a model load overtaken by an MBIST run with ``CTRL`` written 0
+  at 0 and 1,500 cycles into the run and after the exit, each followed by
+  ``STATUS`` 0, ``CTRL`` 0 and a job that ends ``NO_MODEL``.
+
+On release 1.4's RTL (the release's RTL with ECO 1's patch, and the patched
+bench)
+``reset_axi``, ``reset_core`` and ``mbist`` fail and the other nine runs
+pass. First failures:
+
+::
+
+    port timing: awready wready arready bvalid rvalid 11000 to 00000 at 432735.700 ns, 1.000 ns after an edge
+    core reset beside a read, step 0 phase 0 offset 1.000 ns, hold 0: ready fell before the handshake edge at 684570.860 ns
+    MBIST over a model load, CTRL written 0 0 cycles into the run, STATUS at 486442.196 ns: register 004 reads 00000001, expected 00000000
+
+The ``reset_axi`` read-back itself passes on release 1.4, which clears the
+slave at the fall; only the port timing check fails there. On the patched
+RTL all twelve runs pass: ``make ci-eco2`` (``signoff run
+signoff/bcfe_eco2.toml --only lock,design,bench``) gave bench 17 of 17 in
+76 s, and ``--only coverage,mutants`` passed both (608 s; survivors 25, 96
+and 107, the three of release 1.4, in ``runs/bench-mutants.rst``). On the
+patches before the ``core_intact`` change below, ``--only faults`` caught
+both faults, one for each RTL patch left out (220 s). Two checks of
+the release's bench were rewritten because the patched RTL is right to fail
+them: the window in which the units and the ready outputs must be low now
+follows the synchronizers, and the two ``reset_core`` checks that wanted
+SLVERR for every transfer in flight gave way to the response checks above,
+since a transfer answered before the slave's reset edge is answered by the
+core.
+
+ECO trial
+---------
+
+The change was first written as an ECO on release 1.4's final database
+(``flow/eco2.tcl``): the bypass gates of both synchronizers take the last
+synchronizer stage instead of the release stage, the slave's flops get a
+tie on their clear and an AND with the synchronized reset on their data,
+``model_load`` and ``model_loaded`` get one gate each. A trial on release
+1.3's placed database (the same netlist before the tree), with routing left
+out, added 48 cells (38 ties, 10 gates), removed 7 (an AND and six buffers
+of the old reset nets) and moved none.
+
+Sign-off's ``rtl`` check, which compares that netlist with the patched RTL,
+passed (6 of 6 items, 499 s). ``equiv``, which compares it with a synthesis
+of the patched RTL, failed twice:
+
+- every register of the slave differed, since the patched RTL stored the
+  reset flag uninverted with a synchronous set while the released flop
+  stores its inverse. The RTL now keeps the flag as ``core_intact``, and
+  those registers prove equal;
+- 144 registers of the PE row still differ: ``u_pe.loglik_in`` of PEs 6, 8
+  and 10 and ``store_even``, ``store_odd`` of PE 7. They read the band
+  parity, whose copy in each PE is a kept register. Synthesis merges
+  ``band_parity`` into one of the copies, PE 9's for the released RTL and PE
+  7's for the patched one (``model_flag.patch`` alone keeps PE 9,
+  ``reset_crossing.patch`` alone moves it, and the order of the source files
+  does not change it). By name the two netlists then pair different
+  registers. A ``[[retimed]]`` entry for the thirteen parity registers left
+  the verdict as it was.
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 272 s
+            fail registers: 144 of 14945 registers' next states differ from the synthesised netlist: u_aln.u_band.u_row.g_unit[10].u_pe.loglik_in[24], ...
+    PASS  rtl          6 of 6 items passed, 499 s
+
+So the ECO's database cannot be proved equivalent to the resynthesized RTL,
+and release 1.5 is built as a new run (``make r15-handoff``, ``flow/r15.mk``)
+of the release's stages on the patched copies, whose synthesis serves the
+layout and ``equiv`` alike.
+
+ECO on release 1.4's database
+-----------------------------
+
+The same script then ran on ECO 1's final database of a build from an
+empty folder (``make eco2-route``, ``make eco2-final``, 8 threads): 48
+cells added, 7 removed, none moved, 73 filler cells taken out under the new
+cells and 54 put back at the final stage; detailed routing ended with 0
+violations (11 min 26 s) and 0 antenna violations. Its own timing
+(``flow/eco2_timing.tcl``) equals release 1.4's in every mode and corner:
+
+::
+
+    mode func corner slow setup 0.0419 hold 0.2152 setup_tns 0.0000 hold_tns 0.0000
+    mode func corner fast setup 2.4370 hold 0.0908 setup_tns 0.0000 hold_tns 0.0000
+    through eco2_and_awready/X setup 3.7902 hold 1.2501
+
+``signoff run signoff/bcfe_eco2.toml --only structure,crossings,equiv``
+passed ``structure`` (7 of 7) and ``crossings`` (15 of 15, with the new
+reset entry) and failed ``equiv`` on the same 144 PE-row registers as the
+trial. ``--only frozen,goals`` passed ``frozen`` with the exceptions in the configuration (cells added 48, removed
+7, moved 0, nets rerouted 87; goals 48, 7, 0 and 100). The synthesis of the
+patched copies for ``equiv`` (``make eco2-synth``) is byte for byte the new
+run's.
+
+New run
+-------
+
+Synthesis of the patched copies: 101,674 cells, 98,942 of them logic
+(release 1.3: 102,067 and 99,330).
+
+``make r15-handoff THREADS=8`` stopped twice on release scripts that know
+the xnor clock inverter of release 1.3 and that ECO 1, which never placed
+or stitched again, did not need to change:
+
+- after global placement (47 min), on the flow's check for a constraint
+  that matches nothing: ``[WARNING STA-0363] pin
+  'u_tap.u_tck_invert.u_xnor/B' not found``. ``eco/flow_sdc.patch`` holds
+  the mux's select instead;
+- at scan stitching: ``scan_stitch: clock net u_tap.tck_fall is driven by
+  sg13g2_mux2_1, which the stitcher cannot trace``. ``eco/scan_stitch.patch``
+  passes the mux's A1 input when ``test_mode`` holds its select.
+
+Since the release's scripts name their constraints by path, ``flow/r15.mk``
+runs the release's make in a work tree (``build/r15_tree/work``) of copies
+with these patches. The third start kept the saved global placement (worst
+slack -0.138 ns, TNS -0.985; release 1.3 -0.233) and stitched 64 chains of
+233 to 234 flops with 2 lockup latches, as the release did.
+
+What is open
+------------
+
+- The new run is at placement and has not been routed; its timing, its
+  views and the abstract check on the scaled SPEF (case 43) are not known.
+- Neither release 1.5 database has been through a whole sign-off run.
+- The integration notes' clock table is release 1.4's, from the nominal
+  SPEF.

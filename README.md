@@ -18,15 +18,17 @@ red, rest of the aligner blue, other named flops orange, unnamed logic and
 fill grey, macros dark grey. The pin channels between the SRAM rows carry
 wiring only.
 
-**Status: release 1.4 (ECO 1) is signed off.** `make signoff THREADS=8
+**Status: release 1.4 (ECO 1) is the signed-off hand-off; release 1.5 is
+being built and is not signed off.** `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` of 8359dfb gave SIGNOFF PASS bcfe_eco1 (31 checks
 passed; not applicable: levels, faults, record) on 2026-12-26, and `make
 eco1-final-checks` passed in the same run (run record *ECO 1: one-slew TAP
-clock inverter, release 1.4*). The commits after 8359dfb change records,
-documents and two recipes of `flow/eco1.mk`, no stage input. The DRC left
-out the kit's density rules, which the configuration does not ask for: the
-block has no metal fill, and sign-off prints "density was not checked" (see
-the integration notes, Outline and pins). `signoff/pending` is empty.
+clock inverter, release 1.4*). The later commits leave every stage of
+release 1.3 and ECO 1 as it was (the sign-off configurations only moved
+their modes into `signoff/bcfe.modes.toml`). The DRC left out the kit's
+density rules, which the configuration does not ask for: the block has no
+metal fill, and sign-off prints "density was not checked" (see the
+integration notes, Outline and pins). `signoff/pending` is empty.
 
 The hand-off is ECO 1's database, `build/bcfe_eco1/9_final.odb`, and its
 views in `build/bcfe_eco1/handoff/`, which `make signoff` builds and signs
@@ -34,6 +36,50 @@ off with `signoff/bcfe_eco1.toml`. Release 1.3's database,
 `build/bcfe/9_final.odb`, stays as it was released: its RTL, bench and flow
 scripts are frozen, make rebuilds it unchanged, and `make signoff-release`
 signs it off with `signoff/bcfe.toml`.
+
+The documents describe release 1.5. Release 1.4 differs from them in four
+ways, listed as design review cases 40 to 43 with their fixes: a reset
+asserted between two clock edges reaches the AXI slave's handshake and
+response flops at once, a `CTRL` write during an MBIST run can mark the
+erased pore model loaded, and its hand-off SPEF files, Liberty views and
+clock table are at nominal RC (the clock table of the integration notes is
+release 1.4's).
+
+## Release 1.5, in progress
+
+Release 1.5 mends the three faults and the hand-off views' RC. The RTL and
+bench changes are patches on copies of release 1.4's (with ECO 1's patch):
+
+| part | file |
+|---|---|
+| AXI slave without asynchronous reset; the core's reset copies take the reset with both edges synchronized | `eco/reset_crossing.patch` |
+| an MBIST entry clears `CTRL.model_load`, and no write marks the model loaded while the MBIST holds the block | `eco/model_flag.patch` |
+| bench tests of the three faults, and the reset checks' windows | `eco/reset_tests.patch` |
+| the reset constraints' comment, on a copy of the constraints | `eco/resets_sdc.patch` |
+| each corner's hand-off SPEF at its sign-off scale, on a copy of the views' script | `eco/handoff_corners.patch` |
+| the copies, and an ECO on release 1.4's database (`flow/eco2.tcl`) | `flow/eco2.mk` |
+| the new run from the copies, to the hand-off views (`make r15-handoff`) | `flow/r15.mk` |
+| sign-off configurations of the ECO and of the new run | `signoff/bcfe_eco2.toml`, `signoff/bcfe_r15.toml` |
+
+On release 1.4's RTL the new tests fail (`reset_axi`, `reset_core` and
+`mbist`), and on the patched RTL all twelve bench runs pass (`make ci-eco2`:
+bench 17 of 17), with coverage and mutants passing (the three known
+survivors, 25, 96 and 107) and both faults of the configuration caught (run
+record *Release 1.5*).
+
+The change was first made as an ECO on release 1.4's database. On a build
+from an empty folder it added 48 cells, removed 7 and moved none, routed
+clean, and left setup and hold equal to release 1.4's in every mode and
+corner; sign-off's `frozen`, `structure` and `crossings` pass on it, and
+its `rtl` check passed on a trial. But `equiv` finds 144 registers of the PE
+row different from a synthesis of the patched RTL, because the two
+syntheses merge the band parity into different PE copies and the names then
+pair different registers. Release 1.5 is therefore
+built as a new run of the release's stages on the patched copies (`make
+r15-handoff`, build folder `build/bcfe_r15`), which is at placement: it is
+not routed and not signed off. Once it is routed and its views are built,
+`signoff run signoff/bcfe_r15.toml` signs it off; its chain files go under
+`handoff/r15/` and `make signoff` then names it.
 
 ## Release 1.4: ECO 1
 
@@ -142,8 +188,8 @@ shows it failing on a bad input.
 | `model/` | bit-accurate reference model of the segmenter and aligner, its self-test and a signal generator |
 | `doc/` | specification, function and arithmetic, interface, units, integration notes, production test, design review |
 | `flow/` | synthesis, floorplan, pins, scan, power grid, placement, clock tree, routing and finish stages, SDC by mode |
-| `signoff/` | sign-off configurations (release 1.3 and ECO 1, with what they share) and the locked limits |
-| `eco/` | ECO 1's RTL and bench patches and its design JSON |
+| `signoff/` | sign-off configurations (release 1.3, ECO 1, and release 1.5 as ECO 2 and as a new run, with what they share) and the locked limits |
+| `eco/` | the patches of ECO 1 and release 1.5 (RTL, bench, constraints, flow scripts) and their design JSONs |
 | `scripts/` | the project's own checks and utilities |
 | `handoff/` | the hand-off text views (pin order, chain order, spreader and compactor equations), copied from a build |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -189,8 +235,9 @@ Python module, Python 3.11, GNU make, and the IHP SG13G2 kit at
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and
 mutants through `signoff run signoff/bcfe.toml --only
-lock,design,bench,coverage,mutants` and ECO 1's patched RTL and bench through
-`signoff run signoff/bcfe_eco1.toml --only lock,design,bench`, beside the
+lock,design,bench,coverage,mutants`, and ECO 1's and release 1.5's patched
+RTL and bench through `signoff run signoff/bcfe_eco1.toml` and
+`signoff/bcfe_eco2.toml` with `--only lock,design,bench`, beside the
 flow through placement, then `signoff run --early` on the placed database
 and the floorplan, scan, target and four-state checks with their self-tests.
 Stages are redone when the content of their inputs changes, never for a
@@ -225,6 +272,8 @@ make early            # signoff run --early on the placed database
 make check-floorplan  # outline, macros, pins and layers against the plan
 make eco1-route       # ECO 1 on release 1.3's final database, to its routed database
 make eco1-handoff     # ECO 1's final database and hand-off views
+make eco2-route       # release 1.5 as ECO 2 on release 1.4's final database, to its routed database
+make r15-handoff      # release 1.5 as a new run, in build/r15_tree/work, to build/bcfe_r15 and its views
 scripts/bench_num_pe.sh 16   # every bench run at 16 PEs
 ```
 
