@@ -87,9 +87,9 @@ slave at the fall; only the port timing check fails there. On the patched
 RTL all twelve runs pass: ``make ci-eco2`` (``signoff run
 signoff/bcfe_eco2.toml --only lock,design,bench``) gave bench 17 of 17 in
 76 s, and ``--only coverage,mutants`` passed both (608 s; survivors 25, 96
-and 107, the three of release 1.4, in ``runs/bench-mutants.rst``). On the
-patches before the ``core_intact`` change below, ``--only faults`` caught
-both faults, one for each RTL patch left out (220 s). Two checks of
+and 107, the three of release 1.4, in ``runs/bench-mutants.rst``), and
+``--only faults`` caught both faults, one for each RTL patch left out
+(237 s). Two checks of
 the release's bench were rewritten because the patched RTL is right to fail
 them: the window in which the units and the ready outputs must be low now
 follows the synchronizers, and the two ``reset_core`` checks that wanted
