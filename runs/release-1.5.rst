@@ -184,13 +184,29 @@ Since the release's scripts name their constraints by path, ``flow/r15.mk``
 runs the release's make in a work tree (``build/r15_tree/work``) of copies
 with these patches. The third start kept the saved global placement (worst
 slack -0.138 ns, TNS -0.985; release 1.3 -0.233) and stitched 64 chains of
-233 to 234 flops with 2 lockup latches, as the release did.
+233 to 234 flops with 2 lockup latches, as the release did. Placement ended
+at +0.031 ns (TNS 0; release 1.3 +0.108). After the clock tree the func
+setup slack at the slow corner is -0.471 ns (TNS -7.050, 34 endpoints after
+repair, the worst ``dout64[673]``, a register behind an SRAM's read data)
+against release 1.3's -0.018, and hold +0.080 with 2,707 hold buffers
+(1.98% of the cell area):
+
+::
+
+    final |       0 |     134 |        0 |      0 |    11 |    +0.0% |   -0.468 |      -52.4 |       -5.1 |     34 | dout64\[673\]$_DFF_P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    worst slack max -0.471
+    tns max -7.050
 
 What is open
 ------------
 
-- The new run is at placement and has not been routed; its timing, its
-  views and the abstract check on the scaled SPEF (case 43) are not known.
+- The new run is past the clock tree and has not been routed. Its setup
+  miss after the tree (-0.471 ns, ten times release 1.3's) has not been
+  analysed; the release's routed timing ECO closed a larger miss on release
+  1.1 (-0.993 ns after detailed routing), but whether it closes this one is
+  not known. Its views and the abstract check on the scaled SPEF (case 43)
+  are not built.
 - Neither release 1.5 database has been through a whole sign-off run.
 - The integration notes' clock table is release 1.4's, from the nominal
   SPEF.

@@ -116,4 +116,8 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      own STA)
 2026-12-27  828e89b  global pl.  -0.138   -0.985                                             release-1.5.rst
                      (new run)
+2026-12-27  035276d  placement   +0.031   0                                                   release-1.5.rst
+                     (new run)
+2026-12-27  035276d  clock tree  -0.471   -7.050      +0.080                                  release-1.5.rst
+                     (new run)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

@@ -76,8 +76,9 @@ row different from a synthesis of the patched RTL, because the two
 syntheses merge the band parity into different PE copies and the names then
 pair different registers. Release 1.5 is therefore
 built as a new run of the release's stages on the patched copies (`make
-r15-handoff`, build folder `build/bcfe_r15`), which is at placement: it is
-not routed and not signed off. Once it is routed and its views are built,
+r15-handoff`, build folder `build/bcfe_r15`). It is past the clock tree,
+with func setup at -0.471 ns there (release 1.3: -0.018), and is not routed
+and not signed off. Once it is routed and its views are built,
 `signoff run signoff/bcfe_r15.toml` signs it off; its chain files go under
 `handoff/r15/` and `make signoff` then names it.
 
