@@ -154,10 +154,10 @@ violations (11 min 26 s) and 0 antenna violations. Its own timing
     mode func corner fast setup 2.4370 hold 0.0908 setup_tns 0.0000 hold_tns 0.0000
     through eco2_and_awready/X setup 3.7902 hold 1.2501
 
-``signoff run signoff/bcfe_eco2.toml --only structure,crossings,equiv``
-passed ``structure`` (7 of 7) and ``crossings`` (15 of 15, with the new
-reset entry) and failed ``equiv`` on the same 144 PE-row registers as the
-trial. ``--only frozen,goals`` passed ``frozen`` with the exceptions in the configuration (cells added 48, removed
+``signoff run signoff/bcfe_eco2.toml --only equiv,rtl,structure,crossings``
+passed ``structure`` (7 of 7), ``crossings`` (15 of 15, with the new reset
+entry) and ``rtl`` (6 of 6, 621 s), and failed ``equiv`` on the same 144
+PE-row registers as the trial. ``--only frozen,goals`` passed ``frozen`` with the exceptions in the configuration (cells added 48, removed
 7, moved 0, nets rerouted 87; goals 48, 7, 0 and 100). The synthesis of the
 patched copies for ``equiv`` (``make eco2-synth``) is byte for byte the new
 run's.

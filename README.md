@@ -70,8 +70,8 @@ record *Release 1.5*).
 The change was first made as an ECO on release 1.4's database. On a build
 from an empty folder it added 48 cells, removed 7 and moved none, routed
 clean, and left setup and hold equal to release 1.4's in every mode and
-corner; sign-off's `frozen`, `structure` and `crossings` pass on it, and
-its `rtl` check passed on a trial. But `equiv` finds 144 registers of the PE
+corner; sign-off's `frozen`, `structure`, `crossings` and `rtl` (its
+final netlist against the patched RTL) pass on it. But `equiv` finds 144 registers of the PE
 row different from a synthesis of the patched RTL, because the two
 syntheses merge the band parity into different PE copies and the names then
 pair different registers. Release 1.5 is therefore
