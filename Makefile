@@ -83,7 +83,6 @@ include flow/checks.mk
 include flow/finish.mk
 include flow/eco1.mk
 include flow/eco2.mk
-include flow/r15.mk
 
 # Constraints and taps on the placed database, in every mode
 early: $(BUILD)/5_place.odb
@@ -128,26 +127,27 @@ ci-eco1: eco1-rtl
 ci-eco2: eco2-rtl $(ECO2_SDC_FILES)
 	$(SIGNOFF) run signoff/bcfe_eco2.toml -j 2 --only lock,design,bench --out build/signoff-ci-eco2
 
-# Whole sign-off of the hand-off, ECO 1 on release 1.3 (flow/eco1.mk): the release's stages, the ECO
-# and its hand-off views, the sign-off command on the ECO's configuration, and our own checks on the
-# ECO's final database and netlist. The own checks run whatever the verdict, and the target fails if
-# the command or any of them fails. signoff-release does the same for the released build alone.
+# Whole sign-off of the hand-off, release 1.5: ECO 2 (flow/eco2.mk) on ECO 1's database (flow/eco1.mk)
+# on release 1.3's. The release's stages, both ECOs and ECO 2's hand-off views, the sign-off command
+# on ECO 2's configuration, and our own checks on ECO 2's final database and netlist. The own checks
+# run whatever the verdict, and the target fails if the command or any of them fails. signoff-eco1
+# does the same for release 1.4, and signoff-release for the released build alone.
 FINAL_DB = $(BUILD)/9_final.odb
 # the log whose area report the target check holds against the final database
 FINAL_TARGETS_LOG ?= $(LOGS)/8_skew.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures (a whole run only)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-eco2 signoff-release final-checks
+.PHONY: signoff signoff-eco1 signoff-release final-checks
 signoff:
-	$(MAKE) eco1-handoff
-	status=0; $(SIGNOFF) run signoff/bcfe_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) eco1-final-checks || status=1; exit $$status
-
-# ECO 2 on release 1.4 (flow/eco2.mk), the same way
-signoff-eco2:
 	$(MAKE) eco2-handoff
 	status=0; $(SIGNOFF) run signoff/bcfe_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) eco2-final-checks || status=1; exit $$status
+
+# Release 1.4, ECO 1 on release 1.3, the same way
+signoff-eco1:
+	$(MAKE) eco1-handoff
+	status=0; $(SIGNOFF) run signoff/bcfe_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	  $(MAKE) eco1-final-checks || status=1; exit $$status
 
 # Release 1.3 was held to an abstract check tolerance of 0.120 ns, since its xnor clock inverter left
 # TDO hold 0.056 ns apart at the slow corner

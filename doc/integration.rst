@@ -100,26 +100,26 @@ skew of each tree inside the block:
 .. The table below is filled from the final stage's reports/clocks_slow.txt and
    clocks_fast.txt by scripts/clock_table.py.
 
-Measured on the final database of release 1.2 (clean ``make signoff``
-of 531f197, 8 threads, ``runs/release-1.2.rst``), the database that release
-1.3 (5beb6c4) signed off, without derates. The hand-off database of ECO 1
-(release 1.4, ``runs/eco-1.rst``) gives the same table, since the ECO
-changes only the TAP's falling-edge clock:
+Measured on the final database of release 1.5 (ECO 2, ``make
+eco2-handoff`` at 8 threads, ``runs/release-1.5.rst``), with each corner's
+parasitics at its sign-off scale (the nominal extraction times 1.12 at the
+slow corner and 0.88 at the fast corner), without derates:
 
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 clock         registers  insertion, slow (ns)  skew, slow (ns)  insertion, fast (ns)  skew, fast (ns)  SRAM clock pins, slow (ns)
 ============  =========  ====================  ===============  ====================  ===============  ==========================
-``core_clk``  14,780     3.500                 1.216            1.598                 0.554            2.324 to 3.428
-``axi_clk``   91         3.826                 0.048            1.646                 0.023            none
-``jtag_tck``  72         0.666                 0.030            0.329                 0.021            none
+``core_clk``  14,780     3.599                 1.240            1.553                 0.531            2.408 to 3.533
+``axi_clk``   91         3.868                 0.050            1.621                 0.022            none
+``jtag_tck``  72         0.683                 0.033            0.319                 0.019            none
 ============  =========  ====================  ===============  ====================  ===============  ==========================
 
 Insertion is the mean over the registers of each clock's rising edge, midway
 between the early and late arrival. Skew is the spread of those arrivals. The
 SRAM clocks are placed 0.5 to 0.8 ns ahead of the registers around them on
-purpose, and the ECO's skew step delays the capture clocks of its last setup
-misses behind clock buffers (163 buffers in this run), which widens the
-``core_clk`` spread.
+purpose, and the release flow's skew step delays the capture clocks of its
+last setup misses behind clock buffers (163 buffers on the final database of
+release 1.2, which releases 1.3 to 1.5 keep), which widens the ``core_clk``
+spread.
 
 Timing views
 ~~~~~~~~~~~~

@@ -100,7 +100,11 @@ eco1-timing-selftest: $(ECO1)/10_route.spef
 	grep -E '^Error: .*func at slow: setup -[0-9.]+ ns' $(ECO1_LOGS)/10_timing_selftest.log
 
 ifdef FINAL_BY_ECO
-$(SCAN_CHAINS) $(SCAN_CODEC): $(HANDOFF)/%: $(RELEASE_BUILD)/handoff/%
+$(SCAN_CODEC): $(HANDOFF)/%: $(RELEASE_BUILD)/handoff/%
 	@mkdir -p $(@D)
 	cp $< $@
+# An ECO that renames registers gives their old and new names in SCAN_RENAMES
+$(SCAN_CHAINS): $(RELEASE_BUILD)/handoff/scan_chains.txt $(SCAN_RENAMES)
+	@mkdir -p $(@D)
+	$(if $(SCAN_RENAMES),$(PYTHON) flow/rename_chains.py $< $(SCAN_RENAMES) $@,cp $< $@)
 endif

@@ -198,6 +198,57 @@ against release 1.3's -0.018, and hold +0.080 with 2,707 hold buffers
     worst slack max -0.471
     tns max -7.050
 
+The new run was started again from its saved clock tree database
+(``make r15-handoff THREADS=8``, 2026-12-27). Global routing needed 48 of
+its 50 extra rounds to clear overflow (release 1.3: 26) and then read the
+func setup slack at -2.319 ns (TNS -617.0) and hold at -0.992 ns (TNS
+-105.2), against release 1.3's -0.745 and -0.058 at the same point:
+
+::
+
+    [INFO GRT-0303] Global routing runtime = 00:21:54
+    worst slack max -2.319
+    tns max -616.999
+    worst slack min -0.992
+    tns min -105.216
+
+The run was stopped in the repair after global routing, and its causes
+were not analysed further: the ECO's one failing check could be mended on
+the ECO's database instead (below), which the issue prefers to a new run.
+The new run's make file, configuration and its two script patches were
+then taken out of the tree; this record keeps what they did.
+
+ECO 2 with the new synthesis's register names
+---------------------------------------------
+
+The ECO's netlist and the synthesis of the patched RTL differ only in which
+PE copy of the band parity synthesis merged with ``band_parity``. In ECO 1's
+final database ``band_parity$_DFF_PN0_`` drives the band control's XNOR in
+front of ``parity_next`` (``_086286_``) and, through one buffer, PE 9's four
+gates; PE 7's copy drives PE 7's four gates. In the synthesis of the
+patched RTL ``band_parity`` drives the band control and PE 7, and PE 9 has
+its own flop. ``flow/eco2.tcl`` now moves ``_086286_``'s input to PE 7's
+flop and renames the two flops and their nets: PE 7's flop becomes
+``u_aln.u_band.band_parity``, the released ``band_parity`` flop becomes
+``u_aln.u_band.u_row.g_unit[9].u_pe.parity``. No cell moves; each flop keeps
+its clock, reset, data and scan connections, and the chain list of the
+hand-off takes the two names from the ECO's rename list
+(``flow/rename_chains.py``, which stops on a name that is not in the chains
+once; seen failing on a list with an unknown name). The XNOR's input wire
+grows from about 280 um to about 550 um of Manhattan distance.
+
+``make eco2-handoff THREADS=8`` on the same build (ECO 1's route was rerun
+first, since its stamp held 4 threads from an earlier hand call; its output
+was the same, and nothing after it was redone): 48 cells added, 7 removed,
+none moved, 68 nets routed, detailed routing 10 min 36 s with 0
+violations, 0 antenna violations. Worst slacks are release 1.4's in every
+mode and corner (func slow setup +0.0419, func fast hold +0.0908). The path
+through the moved XNOR input has 4.509 ns of setup and 1.467 ns of hold
+slack at the slow corner, 6.988 and 0.495 ns at the fast corner
+(``report_checks -through _086286_/A`` on the
+routed database with each corner's SPEF, analysis sessions outside the
+flow).
+
 What is open
 ------------
 

@@ -45,10 +45,13 @@ erased pore model loaded, and its hand-off SPEF files, Liberty views and
 clock table are at nominal RC (the clock table of the integration notes is
 release 1.4's).
 
-## Release 1.5, in progress
+## Release 1.5: ECO 2
 
-Release 1.5 mends the three faults and the hand-off views' RC. The RTL and
-bench changes are patches on copies of release 1.4's (with ECO 1's patch):
+Release 1.5 mends three faults of release 1.4 and the hand-off views' RC
+(design review cases 40 to 43). It is made as ECO 1 was: the RTL, bench
+and constraint changes are patches that make applies to copies of release
+1.4's (with ECO 1's patch), and a script changes release 1.4's final
+database, which stays as it is.
 
 | part | file |
 |---|---|
@@ -57,30 +60,35 @@ bench changes are patches on copies of release 1.4's (with ECO 1's patch):
 | bench tests of the three faults, and the reset checks' windows | `eco/reset_tests.patch` |
 | the reset constraints' comment, on a copy of the constraints | `eco/resets_sdc.patch` |
 | each corner's hand-off SPEF at its sign-off scale, on a copy of the views' script | `eco/handoff_corners.patch` |
-| the copies, and an ECO on release 1.4's database (`flow/eco2.tcl`) | `flow/eco2.mk` |
-| the new run from the copies, to the hand-off views (`make r15-handoff`) | `flow/r15.mk` |
-| sign-off configurations of the ECO and of the new run | `signoff/bcfe_eco2.toml`, `signoff/bcfe_r15.toml` |
+| ECO script on release 1.4's final database, and its timing check | `flow/eco2.tcl`, `flow/eco2_timing.tcl` |
+| make stages, from the patched copies to the hand-off views | `flow/eco2.mk` |
+| the chain list under the two names that the ECO changes | `flow/rename_chains.py`, `handoff/eco2/scan_chains.txt` |
+| sign-off configuration, with `[frozen]` and goals on the frozen figures | `signoff/bcfe_eco2.toml`, `eco/bcfe_eco2.json` |
+| run record | `runs/release-1.5.rst` |
+
+The ECO adds 48 cells (38 ties and 10 gates), removes 7 (the AND of the
+two resets and six buffers of the AXI reset) and moves none, fill aside.
+Synthesis of the patched RTL merges the band control's `band_parity` with
+PE 7's kept copy, where release 1.3's merged it with PE 9's, so the ECO
+also renames two flops in place (PE 7's becomes `band_parity`, the released
+`band_parity` becomes PE 9's) and moves the band control's one parity input
+to PE 7's flop; sign-off's `equiv` then pairs every register with the new
+synthesis. In the check's terms that is 49 cells added, 8 removed, 1 moved
+(the name `band_parity`), 1 resized and 94 nets rerouted (goals 49, 8, 1
+and 100). Detailed routing ended with no violation and no antenna
+violation, and every mode's worst setup and hold slack equals release
+1.4's at both corners.
 
 On release 1.4's RTL the new tests fail (`reset_axi`, `reset_core` and
 `mbist`), and on the patched RTL all twelve bench runs pass (`make ci-eco2`:
 bench 17 of 17), with coverage and mutants passing (the three known
-survivors, 25, 96 and 107) and both faults of the configuration caught (run
-record *Release 1.5*).
+survivors, 25, 96 and 107) and both faults of the configuration caught.
 
-The change was first made as an ECO on release 1.4's database. On a build
-from an empty folder it added 48 cells, removed 7 and moved none, routed
-clean, and left setup and hold equal to release 1.4's in every mode and
-corner; sign-off's `frozen`, `structure`, `crossings` and `rtl` (its
-final netlist against the patched RTL) pass on it. But `equiv` finds 144 registers of the PE
-row different from a synthesis of the patched RTL, because the two
-syntheses merge the band parity into different PE copies and the names then
-pair different registers. Release 1.5 is therefore
-built as a new run of the release's stages on the patched copies (`make
-r15-handoff`, build folder `build/bcfe_r15`). It is past the clock tree,
-with func setup at -0.471 ns there (release 1.3: -0.018), and is not routed
-and not signed off. Once it is routed and its views are built,
-`signoff run signoff/bcfe_r15.toml` signs it off; its chain files go under
-`handoff/r15/` and `make signoff` then names it.
+The change was first to be a new run of the release's stages on the
+patched copies, because `equiv` failed on the ECO's first database (the
+parity names). That run reached global routing at -2.319 ns of setup and
+was stopped once the ECO could carry the change; its scripts are no longer
+in the tree, and the run record keeps what it did.
 
 ## Release 1.4: ECO 1
 
@@ -189,17 +197,18 @@ shows it failing on a bad input.
 | `model/` | bit-accurate reference model of the segmenter and aligner, its self-test and a signal generator |
 | `doc/` | specification, function and arithmetic, interface, units, integration notes, production test, design review |
 | `flow/` | synthesis, floorplan, pins, scan, power grid, placement, clock tree, routing and finish stages, SDC by mode |
-| `signoff/` | sign-off configurations (release 1.3, ECO 1, and release 1.5 as ECO 2 and as a new run, with what they share) and the locked limits |
+| `signoff/` | sign-off configurations (release 1.3, ECO 1 for release 1.4, ECO 2 for release 1.5, with what they share) and the locked limits |
 | `eco/` | the patches of ECO 1 and release 1.5 (RTL, bench, constraints, flow scripts) and their design JSONs |
 | `scripts/` | the project's own checks and utilities |
-| `handoff/` | the hand-off text views (pin order, chain order, spreader and compactor equations), copied from a build |
+| `handoff/` | the hand-off text views (pin order, chain order, spreader and compactor equations), copied from a build; `handoff/eco2/` holds release 1.5's chain order |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Hand-off views
 
-`make eco1-handoff` builds every view from ECO 1's final database into
-`build/bcfe_eco1/handoff/`, the hand-off set; `make handoff` builds the same
-views of release 1.3 into `build/bcfe/handoff/`. The chip team's rules for
+`make eco2-handoff` builds every view from ECO 2's final database into
+`build/bcfe_eco2/handoff/`, the hand-off set of release 1.5; `make
+eco1-handoff` and `make handoff` build the same views of releases 1.4 and
+1.3 into `build/bcfe_eco1/handoff/` and `build/bcfe/handoff/`. The chip team's rules for
 using them are in `doc/integration.rst`, and scan and MBIST in
 `doc/test.rst`.
 
@@ -207,7 +216,7 @@ using them are in `doc/integration.rst`, and scan and MBIST in
 |---|---|
 | `bcfe.gds` | layout, with the kit's cell and SRAM layouts merged in |
 | `bcfe.v`, `bcfe_pg.v` | final netlist with scan, compression and MBIST, without and with supply pins (the second with fill cells, for LVS) |
-| `bcfe_slow.spef`, `bcfe_fast.spef` | extracted parasitics; the kit has one RC corner, so both hold the same values |
+| `bcfe_slow.spef`, `bcfe_fast.spef` | extracted parasitics at each corner's sign-off scale: the kit's nominal extraction (its rules have one RC corner) times 1.12 for the slow corner and 0.88 for the fast, by `flow/spef_corner.py`; the Liberty view, clock table and port timing of each corner come from its file. Release 1.4 and earlier wrote both at nominal RC |
 | `bcfe_func.sdc`, `bcfe_shift.sdc`, `bcfe_capture.sdc`, `bcfe_mbist.sdc`, `bcfe_jtag.sdc` | constraints of each mode as sign-off reads them, with the reference registers of the port budgets (chosen at the slow corner) written out |
 | `bcfe.lef` | abstract: pins on Metal3 (west, east) and Metal4 (north), supply taps on TopMetal1, obstruction on Metal1 to TopMetal1 |
 | `bcfe_slow.lib`, `bcfe_fast.lib` | timing views of func mode, one corner a session, with the clock insertion in the arcs and no derates |
@@ -216,13 +225,16 @@ using them are in `doc/integration.rst`, and scan and MBIST in
 
 The three text files are also committed under `handoff/`, and sign-off
 compares the committed copies with the ones just built. ECO 1 changes none
-of them. After a run that changes them, copy them from the build's
-`handoff/` folder and commit them with the run. `make check-abstract` reads the LEF and both Liberty views into a
-one-instance top (`tests/cases/bcfe_chip.v`) with the port budgets and
-compares each interface's worst slack with the block's own at the same
-corner, within 0.030 ns; `make check-abstract-selftest` shows it failing on
-a damaged copy of the slow view. Both run in `make final-checks` and `make
-eco1-final-checks`.
+of them; ECO 2 changes two names in the chain order, whose copy is
+`handoff/eco2/scan_chains.txt` (release 1.3's list with the ECO's renames,
+by `flow/rename_chains.py`). After a run that changes them, copy them from
+the build's `handoff/` folder and commit them with the run. `make
+check-abstract` reads the LEF and both Liberty views into a one-instance top
+(`tests/cases/bcfe_chip.v`) with the port budgets and compares each
+interface's worst slack with the block's own at the same corner, on the
+same SPEF, within 0.030 ns; `make check-abstract-selftest` shows it failing
+on a damaged copy of the slow view. Both run in `make final-checks`, `make
+eco1-final-checks` and `make eco2-final-checks`.
 
 ## Tools
 
@@ -274,7 +286,7 @@ make check-floorplan  # outline, macros, pins and layers against the plan
 make eco1-route       # ECO 1 on release 1.3's final database, to its routed database
 make eco1-handoff     # ECO 1's final database and hand-off views
 make eco2-route       # release 1.5 as ECO 2 on release 1.4's final database, to its routed database
-make r15-handoff      # release 1.5 as a new run, in build/r15_tree/work, to build/bcfe_r15 and its views
+make eco2-handoff     # release 1.5: ECO 2's final database and hand-off views
 scripts/bench_num_pe.sh 16   # every bench run at 16 PEs
 ```
 
