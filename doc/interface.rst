@@ -150,7 +150,8 @@ Resets
 edges in their own clock, and ``jtag_trst_n`` clears the TAP directly. The
 core's units are cleared just after the second rising edge of ``core_clk``
 after ``core_rst_n`` falls, or the third if it falls within an edge's setup
-and hold window. Every unit leaves reset at the fourth rising edge of
+and hold window; until then they run on, and at power-up their state is
+unknown until that edge. Every unit leaves reset at the fourth rising edge of
 ``core_clk`` after ``core_rst_n`` rises. Samples and raw words presented
 before that edge are ignored, and the 512 cycles from it are the zero sweep.
 The flops on both sides of the AXI crossing are cleared or set only at clock

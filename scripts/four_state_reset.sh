@@ -1,13 +1,19 @@
 #!/bin/bash
 # Four-state reset simulation of bcfe in Icarus, on the RTL or on a gate-level netlist.
-# Usage: scripts/four_state_reset.sh [--design JSON] [--work DIR] [--drop-reset SIGNAL] [--zero-delay] [NETLIST]
+# Usage: scripts/four_state_reset.sh [--design JSON] [--work DIR] [--drop-reset SIGNAL] [--zero-delay]
+#        [--errors-after-release] [NETLIST]
 # Exit 0 when every control output stays known, 1 when one does not, 2 when the run cannot be judged.
+# --errors-after-release counts the RTL's assertion errors from the release of the last reset on, as
+# the unknown values are, and prints the earlier ones as notes. It serves an RTL whose synchronizers
+# take the reset's assertion at a clock edge: until the first edges have passed it, their outputs are
+# unknown, the simulator takes an unknown clear as inactive, and guarded assertions see unknown state.
 set -uo pipefail
 
 work=build/fourstate/run
 design_json=design.json
 drop_reset=
 zero_delay=0
+errors_after_release=0
 netlist=
 while [ $# -gt 0 ]; do
   case $1 in
@@ -15,6 +21,7 @@ while [ $# -gt 0 ]; do
     --work) work=${2:?}; shift 2 ;;
     --drop-reset) drop_reset=${2:?}; shift 2 ;;
     --zero-delay) zero_delay=1; shift ;;
+    --errors-after-release) errors_after_release=1; shift ;;
     -*) echo "unknown option $1" >&2; exit 2 ;;
     *) netlist=$1; shift ;;
   esac
@@ -189,8 +196,16 @@ echo "simulated in $((SECONDS - start)) s"
 grep -E '^(control outputs|all resets|UNKNOWN|[0-9]+ edges|final levels|FOUR-STATE)' "$work/sim.log"
 grep -q '^all resets released' "$work/sim.log" || die "no reset release in $work/sim.log"
 grep -q '^[0-9]* edges checked' "$work/sim.log" || die "no check summary in $work/sim.log"
-errors=$(grep -c -E '^(ERROR|FATAL)' "$work/sim.log")
-[ "$errors" -eq 0 ] || grep -E '^(ERROR|FATAL)' "$work/sim.log" | head -10
+if [ $errors_after_release -eq 1 ]; then
+  early=$(awk '/^all resets released/ { exit } /^(ERROR|FATAL)/ { count++ } END { print count + 0 }' "$work/sim.log")
+  [ "$early" -eq 0 ] || echo "note: $early assertion errors before the release of the last reset, not counted:"
+  awk '/^all resets released/ { exit } /^(ERROR|FATAL)/ { print "note:   " $0 }' "$work/sim.log" | head -10
+  errors=$(awk '/^all resets released/ { after = 1 } after && /^(ERROR|FATAL)/ { count++ } END { print count + 0 }' "$work/sim.log")
+  [ "$errors" -eq 0 ] || awk '/^all resets released/ { after = 1 } after && /^(ERROR|FATAL)/' "$work/sim.log" | head -10
+else
+  errors=$(grep -c -E '^(ERROR|FATAL)' "$work/sim.log")
+  [ "$errors" -eq 0 ] || grep -E '^(ERROR|FATAL)' "$work/sim.log" | head -10
+fi
 verdict=$(grep -E '^FOUR-STATE (PASS|FAIL)$' "$work/sim.log" | tail -n 1)
 case "$verdict" in
   "FOUR-STATE PASS") [ "$errors" -eq 0 ] && exit 0 || exit 1 ;;
