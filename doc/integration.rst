@@ -138,15 +138,21 @@ The views are written without the constraints' 20 fF output load, since
 ``write_timing_model`` otherwise counts it into every clock-to-output arc
 under the chip's own load (0.07 to 0.10 ns at the slow corner, d94dbfb).
 
+Each corner's view and SPEF hold the parasitics at that corner's sign-off
+scale: the kit's extraction rules are nominal only, and sign-off times the
+slow corner with 1.12 times their capacitance and the fast corner with 0.88.
+Releases 1.4 and earlier wrote both SPEF files and both views at nominal RC,
+which made the slow view early for setup and the fast view late for hold.
+
 The abstract check reads the LEF and the Liberty views into a top that holds
 only the block, sets the port budgets below and compares each interface's
-worst slack with the block's own, nominal timing at the same corner. The top's
-clocks must be propagated, because OpenSTA takes the view's insertion off
-again for an ideal clock. On the hand-off database of ECO 1 (release 1.4),
-every interface agrees within 25 ps at both corners, and the check's
-tolerance is 30 ps. ``jtag_tdo`` hold reads 1.0507 ns in the view against the
-block's 1.0522 ns at the slow corner, and 0.3934 against 0.3943 ns at the fast
-corner (run record *ECO 1: one-slew TAP clock inverter, release 1.4*).
+worst slack with the block's own timing at the same corner, on the same
+SPEF. The top's clocks must be propagated, because OpenSTA takes the view's
+insertion off again for an ideal clock. On the hand-off database of release
+1.5, every interface agrees within 23 ps at both corners, and the check's
+tolerance is 30 ps. ``jtag_tdo`` hold reads 1.0901 ns in the view against the
+block's 1.0920 ns at the slow corner, and 0.3787 against 0.3795 ns at the fast
+corner (``make eco2-final-checks`` of 05eb4f1, run record *Release 1.5*).
 Releases 1.2 and 1.3 had an xnor as the TAP's clock inverter, which gave the
 latest TDO path more slew than the earliest, and their views read TDO hold 56
 ps better than the block at the slow corner and 21 ps at the fast. A chip

@@ -249,6 +249,57 @@ slack at the slow corner, 6.988 and 0.495 ns at the fast corner
 routed database with each corner's SPEF, analysis sessions outside the
 flow).
 
+Final checks
+------------
+
+``make eco2-final-checks THREADS=8`` first failed in its four-state run on
+the patched RTL: seven of the RTL's assertions fired at 13.044 ns, the second
+``core_clk`` edge, while the resets were still low (released at 70.568 ns):
+
+::
+
+    ERROR: build/bcfe_eco2/rtl/bcfe_evt_queue.sv:102: bcfe_evt_queue: read select out of step
+           Time: 13044  Scope: bcfe_reset_tb.dut.u_seg.u_queue
+    ...
+    FOUR-STATE PASS
+
+The synchronizers now take the reset's assertion at a clock edge, so their
+outputs are unknown until two edges have passed. The simulator takes the
+unknown clear of the core's reset copies as inactive, the copies load 1 at
+the first edge, and the units' assertions, guarded by their ``rst_n``, see
+unknown state at the second. In the layout the copies and the units power
+up random and are cleared at that edge; the interface document now says
+that the units run on until it. ``scripts/four_state_reset.sh`` got a flag,
+``--errors-after-release``, that counts assertion errors from the release of
+the last reset on, as the unknown values are, and prints the earlier ones
+as notes; ECO 2's final checks pass it, the release's and ECO 1's do not. A
+new self-test drops the reset of the event queue's read select and fails on
+that assertion after the release.
+
+The second run (``make eco2-final-checks THREADS=8`` of 05eb4f1) passed:
+floorplan, scan structure (64 chains, 14,949 flops, 2 lockup latches) and
+scan shift through every chain on the final netlist with the renamed chain
+list, four-state on the RTL, the synthesis netlist and the final netlist
+(0 unknown values on 1,879 edges each), targets (utilization 60.45% of the
+core, limit 65%; hold buffers 3,699, 2.66% of the cell area), the abstract
+check at both corners and the timing check's self-test, each self-test
+failing as it should. The abstract check compares the views with the
+block's timing on the scaled SPEF (case 43):
+
+::
+
+    interface check       block        top difference      (slow)
+    tap_in    setup     21.8253    21.8030    -0.0223
+    axi_in    hold       0.8696     0.8876    +0.0180
+    tap_out   hold       1.0920     1.0901    -0.0019
+    check_abstract: PASS at the slow corner, every interface within 0.030 ns
+    tap_out   hold       0.3795     0.3787    -0.0008   (fast)
+    check_abstract: PASS at the fast corner, every interface within 0.030 ns
+
+The clock table of the integration notes is this build's, on the scaled
+SPEF (core_clk insertion 3.599 ns at the slow corner against 3.500 at
+nominal RC, 1.553 against 1.598 at the fast).
+
 What is open
 ------------
 

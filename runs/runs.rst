@@ -120,4 +120,10 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      (new run)
 2026-12-27  035276d  clock tree  -0.471   -7.050      +0.080                                  release-1.5.rst
                      (new run)
+2026-12-27  238d5e0  global rte  -2.319   -616.999    -0.992                                  release-1.5.rst
+                     (new run,
+                     stopped)
+2026-12-27  a1398b5  ECO 2       +0.042   0           +0.091            0     2.272 mm2   release-1.5.rst
+                     (renames,
+                     own STA)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================
