@@ -300,15 +300,54 @@ The clock table of the integration notes is this build's, on the scaled
 SPEF (core_clk insertion 3.599 ns at the slow corner against 3.500 at
 nominal RC, 1.553 against 1.598 at the fast).
 
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, started at a1398b5 on
+2026-12-27 at about 08:01 in the build folder made empty at 00:12 that day
+(release 1.3's and ECO 1's stages from 00:13 to 04:22, ECO 2's from 07:11 to
+08:00, all by make from committed files; ``make signoff`` found them up to
+date), gave:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 391 s
+    PASS  frozen       9 of 9 items passed, 874 s
+    PASS  slack        99 of 99 items passed, 1729 s
+    PASS  gatesim      24 of 24 items passed, 1848 s
+    PASS  lvs          11 of 11 items passed, 2246 s
+    PASS  rtl          6 of 6 items passed, 3017 s
+    PASS  drc          3 of 3 items passed, 9220 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 146 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bcfe_eco2: 32 passed; not applicable: levels, record
+
+Its figures: setup +0.0419 ns (func, slow) and hold +0.0908 ns (shift,
+fast), the same as release 1.4's; 101,660 cells in the synthesis of the
+patched RTL (98,942 logic, 14,945 registers); utilization 60.45%; power
+67.99 mW on the workload, IR drop 0.34% (3.68 mV); lines 98.0%, branches
+96.1%, mutants 96.7% (control 90.0%), survivors 25, 96 and 107; frozen
+figures 49 added, 8 removed, 1 moved, 1 resized, 94 rerouted (goals 49, 8,
+1, 100). Its ``--record`` wrote the ``bcfe_eco2`` rows of
+``runs/signoff.csv``.
+
+The target's own checks (``make eco2-final-checks``) then ran in the same
+``make signoff``, with the four-state flag of 05eb4f1, which had landed
+while the sign-off command ran, and passed as in the run above: floorplan,
+``check_scan.py``, the scan shift simulation through every chain, four-state
+on the RTL (seven assertion errors before the release, noted and not
+counted), the synthesis netlist and the final netlist, targets (60.45%,
+hold buffers 2.66%), the abstract check at both corners, the timing check's
+self-test, and each self-test failing as it should. ``make signoff`` ended
+without an error.
+
 What is open
 ------------
 
-- The new run is past the clock tree and has not been routed. Its setup
-  miss after the tree (-0.471 ns, ten times release 1.3's) has not been
-  analysed; the release's routed timing ECO closed a larger miss on release
-  1.1 (-0.993 ns after detailed routing), but whether it closes this one is
-  not known. Its views and the abstract check on the scaled SPEF (case 43)
-  are not built.
-- Neither release 1.5 database has been through a whole sign-off run.
-- The integration notes' clock table is release 1.4's, from the nominal
-  SPEF.
+Nothing of the issue. Known items stay as listed: the mutant survivors 25,
+96 and 107 (``runs/bench-mutants.rst``), design review case 34 (a second
+routed repair round of the release's flow stops with RSZ-0074), and the
+DRC's density rules, which the configuration does not ask for (the block has
+no metal fill). The new run's global-routing miss (-2.319 ns) was not
+analysed, since the ECO carried the change.

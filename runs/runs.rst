@@ -126,4 +126,6 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-27  a1398b5  ECO 2       +0.042   0           +0.091            0     2.272 mm2   release-1.5.rst
                      (renames,
                      own STA)
+2026-12-27  a1398b5  sign-off    passes   0           passes            0     2.272 mm2   release-1.5.rst
+                     (ECO 2)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

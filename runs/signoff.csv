@@ -31,3 +31,19 @@ bcfe_eco1,setup_slack_ns,0.041908
 bcfe_eco1,synth_cells,102204
 bcfe_eco1,timed_endpoints,184884
 bcfe_eco1,wire_length_um,8.96879e+06
+bcfe_eco2,bench_job_cycles,3101
+bcfe_eco2,bench_traffic_end_ns,634839
+bcfe_eco2,bench_traffic_start_ns,432405
+bcfe_eco2,cell_area_um2,2.27196e+06
+bcfe_eco2,core_area_um2,6.88807e+06
+bcfe_eco2,die_area_um2,7.00564e+06
+bcfe_eco2,excepted_endpoints,6473
+bcfe_eco2,exceptions,25
+bcfe_eco2,hold_slack_ns,0.090829
+bcfe_eco2,max_delays_ns,8.696
+bcfe_eco2,period_ns,8.6955
+bcfe_eco2,power_mw,67.986
+bcfe_eco2,setup_slack_ns,0.041906
+bcfe_eco2,synth_cells,101660
+bcfe_eco2,timed_endpoints,184689
+bcfe_eco2,wire_length_um,8.96946e+06

@@ -12,38 +12,42 @@ four slices between the sensor readout (west) and the DMA (east).
 
 ![layout](runs/layout.png)
 
-Final database of release 1.4, the hand-off (ECO 1 on release 1.3; at this
-scale the picture is the same as release 1.3's): segmenter green, PE row
-red, rest of the aligner blue, other named flops orange, unnamed logic and
-fill grey, macros dark grey. The pin channels between the SRAM rows carry
-wiring only.
+Final database of release 1.5, the hand-off (ECO 2 on release 1.4, which
+is ECO 1 on release 1.3; at this scale the picture is release 1.3's pixel
+for pixel): segmenter green, PE row red, rest of the aligner blue, other
+named flops orange, unnamed logic and fill grey, macros dark grey. The pin
+channels between the SRAM rows carry wiring only.
 
-**Status: release 1.4 (ECO 1) is the signed-off hand-off; release 1.5 is
-being built and is not signed off.** `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` of 8359dfb gave SIGNOFF PASS bcfe_eco1 (31 checks
-passed; not applicable: levels, faults, record) on 2026-12-26, and `make
-eco1-final-checks` passed in the same run (run record *ECO 1: one-slew TAP
-clock inverter, release 1.4*). The later commits leave every stage of
-release 1.3 and ECO 1 as it was (the sign-off configurations only moved
-their modes into `signoff/bcfe.modes.toml`). The DRC left out the kit's
-density rules, which the configuration does not ask for: the block has no
-metal fill, and sign-off prints "density was not checked" (see the
-integration notes, Outline and pins). `signoff/pending` is empty.
+**Status: release 1.5 (ECO 2) is the signed-off hand-off.** `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`, started at a1398b5, gave SIGNOFF PASS
+bcfe_eco2 (32 checks passed; not applicable: levels, record) on 2026-12-27. Its build folder was made empty
+that day at 00:12, and every stage in it was built by make from committed
+files: release 1.3's and ECO 1's that night (00:13 to 04:22), ECO 2's
+from 07:11 to 08:00 (`make eco2-handoff` on the content of a1398b5), which
+`make signoff` then found up to date. Its own final checks (`make
+eco2-final-checks`) ran with the four-state flag of 05eb4f1, which landed
+while the sign-off command ran, and passed (run record *Release 1.5*). The
+DRC left out the kit's density rules, which the configuration does not ask
+for: the block has no metal fill, and sign-off prints "density was not
+checked" (see the integration notes, Outline and pins). `signoff/pending`
+is empty.
 
-The hand-off is ECO 1's database, `build/bcfe_eco1/9_final.odb`, and its
-views in `build/bcfe_eco1/handoff/`, which `make signoff` builds and signs
-off with `signoff/bcfe_eco1.toml`. Release 1.3's database,
-`build/bcfe/9_final.odb`, stays as it was released: its RTL, bench and flow
-scripts are frozen, make rebuilds it unchanged, and `make signoff-release`
-signs it off with `signoff/bcfe.toml`.
+The hand-off is ECO 2's database, `build/bcfe_eco2/9_final.odb`, and its
+views in `build/bcfe_eco2/handoff/`, which `make signoff` builds and signs
+off with `signoff/bcfe_eco2.toml`. Release 1.4's database,
+`build/bcfe_eco1/9_final.odb`, is ECO 2's start and stays as it was
+released; `make signoff-eco1` signs it off with `signoff/bcfe_eco1.toml`.
+Release 1.3's database, `build/bcfe/9_final.odb`, stays as it was released
+too: its RTL, bench and flow scripts are frozen, make rebuilds it
+unchanged, and `make signoff-release` signs it off with
+`signoff/bcfe.toml`.
 
 The documents describe release 1.5. Release 1.4 differs from them in four
 ways, listed as design review cases 40 to 43 with their fixes: a reset
 asserted between two clock edges reaches the AXI slave's handshake and
 response flops at once, a `CTRL` write during an MBIST run can mark the
 erased pore model loaded, and its hand-off SPEF files, Liberty views and
-clock table are at nominal RC (the clock table of the integration notes is
-release 1.4's).
+clock table are at nominal RC.
 
 ## Release 1.5: ECO 2
 
@@ -64,6 +68,7 @@ database, which stays as it is.
 | make stages, from the patched copies to the hand-off views | `flow/eco2.mk` |
 | the chain list under the two names that the ECO changes | `flow/rename_chains.py`, `handoff/eco2/scan_chains.txt` |
 | sign-off configuration, with `[frozen]` and goals on the frozen figures | `signoff/bcfe_eco2.toml`, `eco/bcfe_eco2.json` |
+| the four-state check counts the RTL's assertion errors from the resets' release on, since the synchronizers now take a reset's assertion at an edge (`--errors-after-release`) | `scripts/four_state_reset.sh`, `flow/checks.mk` |
 | run record | `runs/release-1.5.rst` |
 
 The ECO adds 48 cells (38 ties and 10 gates), removes 7 (the AND of the
@@ -110,8 +115,10 @@ agree with the block within 0.025 ns on every interface at both corners,
 | sign-off configuration, with `[frozen]` and goals on the frozen figures | `signoff/bcfe_eco1.toml`, `eco/bcfe_eco1.json` |
 | run record | `runs/eco-1.rst` |
 
-The ECO moved no cell, added two and removed one (fill aside), and
-rerouted six nets (goals 2, 1, 0 and 12). Setup and hold are unchanged in
+Release 1.4 was signed off by `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+of 8359dfb (SIGNOFF PASS bcfe_eco1, 31 checks passed, 2026-12-26); `make
+signoff-eco1` runs that sign-off today. The ECO moved no cell, added two and
+removed one (fill aside), and rerouted six nets (goals 2, 1, 0 and 12). Setup and hold are unchanged in
 every mode and corner. Known minor items stay in the design review: a
 second ECO repair round of the release's flow stops with RSZ-0074 (case
 34). Mutant survivors 25, 96 and 107 (24, 96 and 107 in release 1.3's
@@ -163,24 +170,25 @@ report, a review or a failing test, written in its commit.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 102,204 cells in the synthesized netlist of release 1.4 (ECO 1's patched RTL), 102,053 in release 1.3's, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | 8359dfb release 1.4 (`runs/eco-1.rst`); 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
+| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 101,660 cells in the synthesized netlist of release 1.5 (ECO 2's patched RTL), 98,942 of them logic; 102,204 in release 1.4's, 102,053 in release 1.3's, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%), 60.45% after ECO 1 | 8359dfb release 1.4 (`runs/eco-1.rst`); 531f197 release 1.2 (`runs/release-1.2.rst`), the build that releases 1.3 and 1.4 start from |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%), 60.45% after ECO 1 and after ECO 2 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 531f197 release 1.2 (`runs/release-1.2.rst`), the build that releases 1.3 and 1.4 start from |
 | placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 69997fb `runs/release-1.1.rst` |
 | global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 48b4c8f `runs/closure-1.rst` |
-| detailed routing | no DRC marker | 0 routing markers, also after ECO 1's reroute; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
-| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99), setup +0.042 ns and hold +0.091 ns at worst, the same after ECO 1; -0.379 ns on release 1.0 | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
-| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55), releases 1.3 and 1.4; largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
-| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database, the same after ECO 1 | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
-| antennas | none | 0 nets at sign-off | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
+| detailed routing | no DRC marker | 0 routing markers, also after the reroutes of ECO 1 and ECO 2; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
+| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99), setup +0.042 ns and hold +0.091 ns at worst, the same after ECO 1 and after ECO 2; -0.379 ns on release 1.0 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
+| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55), releases 1.3, 1.4 and 1.5; largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
+| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database, the same after ECO 1 and after ECO 2 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
+| antennas | none | 0 nets at sign-off | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist (release 1.5 with its chain list under the two renamed flops) | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (release 1.5 counting the RTL's assertion errors from the resets' release) | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes; 0.34% (3.68 mV) at 67.99 mW on release 1.5 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
 | routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; three survivors printed (25, 96, 107 on release 1.4; 24, 96, 107 on release 1.3, the same three), each analysed in `runs/bench-mutants.rst`; ECO 1's new survivor 4 is caught by the patched `tap` test | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
-| abstract views | the LEF and Liberty views time each interface as the block does | every interface within 0.025 ns at both corners, `tap_out` hold -0.0015 ns at slow (check at 0.030 ns); +0.056 ns on release 1.3 | 8359dfb release 1.4 (`runs/eco-1.rst`), `make check-abstract` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass (release 1.5: lines 98.0%, branches 96.1%, mutants 96.7%, control mutants 90.0%); three survivors printed (25, 96, 107 on releases 1.4 and 1.5; 24, 96, 107 on release 1.3, the same three), each analysed in `runs/bench-mutants.rst`; ECO 1's new survivor 4 is caught by the patched `tap` test | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
+| abstract views | the LEF and Liberty views time each interface as the block does | release 1.5, on each corner's SPEF at its sign-off scale: every interface within 0.023 ns at both corners, `tap_out` hold -0.0019 ns at slow (check at 0.030 ns); release 1.4 (nominal SPEF) within 0.025 ns; +0.056 ns on release 1.3 | 05eb4f1 release 1.5 (`runs/release-1.5.rst`, `make eco2-final-checks`); 8359dfb release 1.4 (`runs/eco-1.rst`), `make check-abstract` |
 | ECO 1 change | no unchanged cell moved, cells added and removed as the patch needs, rerouted nets bounded | 2 cells added (at most 2), 1 removed (at most 1), 0 moved, 6 nets rerouted (at most 12), fill aside | 8359dfb release 1.4 (`runs/eco-1.rst`), sign-off's `frozen` and `goals` |
+| ECO 2 change | no unchanged cell moved, cells added and removed as the patches need, rerouted nets bounded | 49 cells added (at most 49), 8 removed (at most 8), 1 moved and 1 resized (the name `band_parity`, now on PE 7's flop), 94 nets rerouted (at most 100), fill aside, in sign-off's terms, which go by instance name | a1398b5 release 1.5 (`runs/release-1.5.rst`), sign-off's `frozen` and `goals` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
@@ -258,20 +266,26 @@ file's date alone, so a new checkout beside a kept build folder rebuilds
 nothing. `THREADS` (default 4) pins the thread count, since runs repeat
 exactly only at a fixed count; the builds here used 8.
 
-`make signoff` signs off the hand-off. It builds every stage of release 1.3
-from synthesis to its final database (detailed route, timing ECO), then ECO
-1's patched copies, their synthesis, the ECO on that database and the ECO's
-hand-off views, runs `signoff run signoff/bcfe_eco1.toml` and then our own
-checks on the ECO's final database and netlist (`make eco1-final-checks`).
-`make signoff-release` does the same for release 1.3 alone with
-`signoff/bcfe.toml` and `make final-checks`. Either takes
-`SIGNOFF_FLAGS=--record` to renew its rows of `runs/signoff.csv`. On 8
+`make signoff` signs off the hand-off, release 1.5. It builds every stage of
+release 1.3 from synthesis to its final database (detailed route, timing
+ECO), then ECO 1 on that database (its patched copies, their synthesis, the
+ECO and its final database), then ECO 2 on ECO 1's database in the same way
+with ECO 2's hand-off views, runs `signoff run signoff/bcfe_eco2.toml` and
+then our own checks on ECO 2's final database and netlist (`make
+eco2-final-checks`). `make signoff-eco1` does the same for release 1.4 with
+`signoff/bcfe_eco1.toml` and `make eco1-final-checks`, and `make
+signoff-release` for release 1.3 alone with `signoff/bcfe.toml` and `make
+final-checks`. Each takes `SIGNOFF_FLAGS=--record` to renew its rows of
+`runs/signoff.csv`. On 8
 threads from a clean checkout of 69997fb the flow took 4 h 20 min on the
 machine of release 1.1 (detailed routing and the timing ECO's two steps 2 h
 45 min of it); on release 1.2 it took 4 h 17 min. ECO 1 adds about half an
 hour on 8 threads (synthesis 3 min, route 15 min, extraction and the timing
 check of every mode and corner 5 min with five sessions side by side, final
-stage 1 min, views 6 min with four side by side). Sign-off took 3 h 27 min on release 1.3 (20:20 to
+stage 1 min, views 6 min with four side by side). ECO 2 adds about 45
+minutes more in one make without -j (route 11 min, extraction 1 min, the
+timing check of five modes at two corners 13 min, final stage 1 min, views
+15 min). Sign-off took 3 h 27 min on release 1.3 (20:20 to
 23:47), over three hours of it in the DRC, whose slowest deck (part 0 of the
 extra rules) ran 3 h 6 min on one core; sign-off holds about 11 GB beside
 the DRC's lanes (up to 6 GB each), so leave it the machine's memory. The
