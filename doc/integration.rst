@@ -258,12 +258,13 @@ workload power, slow corner            68.0 mW, with the activity of the bench's
                                        netlist. Measured by the sign-off power check on the first
                                        whole run (e73de41); 67.7 mW on release 1.0 (86a8edc) and
                                        67.9 mW on release 1.1 (69997fb); 67.985 mW on the
-                                       signed-off releases 1.3 (5beb6c4) and 1.4 (8359dfb).
+                                       signed-off releases 1.3 (5beb6c4) and 1.4 (8359dfb),
+                                       67.986 mW on release 1.5 (a1398b5).
 1.25 times the workload power          85.0 mW
 block's own static drop                0.34% on VSS (3.68 mV) and 0.30% on VDD (3.27 mV) at the
                                        workload's power, from the six supply taps of each net with
                                        ideal supplies: the sign-off drop check of releases 1.3
-                                       and 1.4, the same as release 1.1 (69997fb), whose limit
+                                       to 1.5, the same as release 1.1 (69997fb), whose limit
                                        there is 1.6%. Scaled to 1.25 times
                                        the workload (static drop goes with the current), 0.43%.
 share left for the chip mesh           about 1.57%: 2% less the block's 0.43% at 1.25 times the

@@ -149,7 +149,7 @@ Test: ``bcfe_tap``, ``bcfe_mbist``
 
 ``bcfe_tap`` runs on ``jtag_tck``, its TDO, instruction latch and run bit
 on the falling edge through ``bcfe_clock_invert``, which passes TCK
-unchanged when ``test_mode`` is high. In the hand-off (ECO 1) the wrapper
+unchanged when ``test_mode`` is high. Since ECO 1 (releases 1.4 and 1.5) the wrapper
 holds an ``sg13g2_inv_1`` and an ``sg13g2_mux2_1`` with ``test_mode`` on the
 select. Release 1.3 held one ``sg13g2_xnor2_1``, whose output OpenSTA gives
 about twice the slew on the latest path as on the earliest, so the Liberty
