@@ -214,7 +214,8 @@ func setup slack at -2.319 ns (TNS -617.0) and hold at -0.992 ns (TNS
 
 The run was stopped in the repair after global routing, and its causes
 were not analysed further: the ECO's one failing check could be mended on
-the ECO's database instead (below), which the issue prefers to a new run.
+the ECO's database instead (below), and an ECO changes a released block
+least.
 The new run's make file, configuration and its two script patches were
 then taken out of the tree; this record keeps what they did.
 
@@ -345,7 +346,7 @@ without an error.
 What is open
 ------------
 
-Nothing of the issue. Known items stay as listed: the mutant survivors 25,
+Nothing of release 1.5's change. Known items stay as listed: the mutant survivors 25,
 96 and 107 (``runs/bench-mutants.rst``), design review case 34 (a second
 routed repair round of the release's flow stops with RSZ-0074), and the
 DRC's density rules, which the configuration does not ask for (the block has
