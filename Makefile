@@ -27,7 +27,7 @@ SDC = $(sort $(wildcard flow/sdc/*.sdc))
 # A constraint that names nothing shows only as a warning: fail the stage on it.
 UNMATCHED = ! grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches nothing)' 
 
-.PHONY: all synth floorplan scan pdn global place early check-floorplan check-floorplan-selftest ci ci-function ci-flow ci-eco1 ci-eco2 clean FORCE
+.PHONY: all synth floorplan scan pdn global place early check-floorplan check-floorplan-selftest ci ci-function ci-flow ci-eco1 ci-eco2 ci-eco3 clean FORCE
 all: groute
 
 synth: $(BUILD)/1_synth.v
@@ -83,6 +83,7 @@ include flow/checks.mk
 include flow/finish.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 
 # Constraints and taps on the placed database, in every mode
 early: $(BUILD)/5_place.odb
@@ -102,7 +103,7 @@ check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DB)
 # placed database. The two halves share the machine, so each gets its own thread count.
 CI_FUNCTION_THREADS ?= 6
 ci:
-	$(MAKE) -j4 ci-function ci-flow ci-eco1 ci-eco2
+	$(MAKE) -j5 ci-function ci-flow ci-eco1 ci-eco2 ci-eco3
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
@@ -126,19 +127,28 @@ ci-eco1: eco1-rtl
 # ECO 2's RTL, release 1.4's with ECO 2's patches (flow/eco2.mk), through its bench; its design names the constraint copy
 ci-eco2: eco2-rtl $(ECO2_SDC_FILES)
 	$(SIGNOFF) run signoff/bcfe_eco2.toml -j 2 --only lock,design,bench --out build/signoff-ci-eco2
+# ECO 3's RTL, release 1.5's with ECO 3's patch (flow/eco3.mk), through its bench
+ci-eco3: eco3-rtl $(ECO3_SDC_FILES)
+	$(SIGNOFF) run signoff/bcfe_eco3.toml -j 2 --only lock,design,bench --out build/signoff-ci-eco3
 
-# Whole sign-off of the hand-off, release 1.5: ECO 2 (flow/eco2.mk) on ECO 1's database (flow/eco1.mk)
-# on release 1.3's. The release's stages, both ECOs and ECO 2's hand-off views, the sign-off command
-# on ECO 2's configuration, and our own checks on ECO 2's final database and netlist. The own checks
-# run whatever the verdict, and the target fails if the command or any of them fails. signoff-eco1
-# does the same for release 1.4, and signoff-release for the released build alone.
+# Whole sign-off of the hand-off, release 1.6: ECO 3 (flow/eco3.mk) on ECO 2's database (flow/eco2.mk),
+# which is ECO 2 on ECO 1's (flow/eco1.mk) on release 1.3's. The release's stages, the three ECOs and ECO
+# 3's hand-off views, the sign-off command on ECO 3's configuration, and our own checks on ECO 3's final
+# database and netlist. The own checks run whatever the verdict, and the target fails if the command or
+# any of them fails. signoff-eco2, signoff-eco1 and signoff-release do the same for releases 1.5, 1.4
+# and 1.3.
 FINAL_DB = $(BUILD)/9_final.odb
 # the log whose area report the target check holds against the final database
 FINAL_TARGETS_LOG ?= $(LOGS)/8_skew.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures (a whole run only)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-eco1 signoff-release final-checks
+.PHONY: signoff signoff-eco2 signoff-eco1 signoff-release final-checks
 signoff:
+	$(MAKE) eco3-handoff
+	status=0; $(SIGNOFF) run signoff/bcfe_eco3.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	  $(MAKE) eco3-final-checks || status=1; exit $$status
+# Release 1.5, ECO 2 on release 1.4, the same way
+signoff-eco2:
 	$(MAKE) eco2-handoff
 	status=0; $(SIGNOFF) run signoff/bcfe_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) eco2-final-checks || status=1; exit $$status

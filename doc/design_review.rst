@@ -508,3 +508,21 @@ bench's patch ``eco/reset_tests.patch``.
      - The final checks' abstract check, against the block's timing on
        the scaled SPEF.
      - closed by release 1.5: every interface within 0.023 ns at both corners on the scaled SPEF (``make eco2-final-checks`` of 05eb4f1)
+   * - 44
+     - A core reset cleared the core's units, the register file among
+       them, just after the second ``core_clk`` edge after ``core_rst_n``
+       fell, while the AXI slave took it only at its second ``axi_clk``
+       edge. A ready output set at the ``axi_clk`` edge before completed a
+       handshake one or two ``core_clk`` cycles after the register file had
+       entered reset, and the transfer was answered SLVERR and performed
+       nowhere.
+     - serious
+     - The units' reset copies and the register file's synchronous clear of
+       ``core_up`` take the core reset two ``core_clk`` edges after the
+       synchronizer output that the slave takes, so the slave stops
+       accepting no later than the edge after which the units clear.
+     - ``reset_order``: a read and a write presented in each ``core_clk``
+       cycle around the fall of ``core_rst_n``, from both parities of the
+       fall, with no handshake at an edge at which the register file's
+       reset copy is low and one response each.
+     - closed by release 1.6: fails on release 1.5's RTL, passes on release 1.6's

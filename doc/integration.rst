@@ -189,12 +189,15 @@ dropped and counted for the 512 cycles of the sweep.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``job_ready``, ``evt_valid`` and ``res_valid`` are low while the core's units
-are in reset, from just after the second rising edge of ``core_clk`` after
-``core_rst_n`` falls. The AXI ready outputs fall at the second rising edge of
-``axi_clk`` after ``core_rst_n`` falls and at the third after ``axi_rst_n``
-falls, one edge later if the reset falls within an edge's setup and hold
-window, and stay low until the release has passed the synchronizer. The
-response valid outputs fall with the ready outputs at an AXI reset.
+are in reset, from just after the fourth rising edge of ``core_clk`` after
+``core_rst_n`` falls, and every unit leaves reset at the sixth rising edge
+after it rises. The AXI ready outputs fall at the second rising edge of
+``axi_clk`` after ``core_rst_n`` falls, no later than the units clear, and at
+the third after ``axi_rst_n`` falls, one edge later if the reset falls
+within an edge's setup and hold window. They stay low until the release has
+passed the synchronizer and, after a core reset, until the units have left
+reset. The response valid outputs fall with the ready outputs at an AXI
+reset.
 
 Streams
 -------

@@ -148,22 +148,25 @@ Resets
 
 ``core_rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer of both
 edges in their own clock, and ``jtag_trst_n`` clears the TAP directly. The
-core's units are cleared just after the second rising edge of ``core_clk``
-after ``core_rst_n`` falls, or the third if it falls within an edge's setup
-and hold window; until then they run on, and at power-up their state is
-unknown until that edge. Every unit leaves reset at the fourth rising edge of
+core's units take the synchronized core reset two ``core_clk`` edges later.
+They are cleared just after the fourth rising edge of ``core_clk`` after
+``core_rst_n`` falls, or the fifth if it falls within an edge's setup and
+hold window; until then they run on, and at power-up their state is unknown
+until that edge. Every unit leaves reset at the sixth rising edge of
 ``core_clk`` after ``core_rst_n`` rises. Samples and raw words presented
 before that edge are ignored, and the 512 cycles from it are the zero sweep.
 The flops on both sides of the AXI crossing are cleared or set only at clock
-edges, after the units, so no crossing flop changes between edges or samples
-a unit while it clears.
+edges, the register file's at the edge after the units clear, so no crossing
+flop changes between edges or samples a unit while it clears.
 
 The AXI slave takes a core reset at the second rising edge of ``axi_clk``
 after ``core_rst_n`` falls, or the third if it falls within the setup and
-hold window of an ``axi_clk`` edge. A response given before that edge is
-the core's own answer, one given at that edge is the core's answer or SLVERR,
-and every transfer not answered by then is answered once with SLVERR. Every
-AXI output changes only at a rising edge of ``axi_clk``. An AXI reset clears the slave at the third rising edge of
+hold window of an ``axi_clk`` edge. That edge is never later than the one
+after which the units clear, so no handshake completes while they are in
+reset. A response given before that edge is the core's own answer, one
+given at that edge is the core's answer or SLVERR, and every transfer not
+answered by then is answered once with SLVERR. Every AXI output changes only
+at a rising edge of ``axi_clk``. An AXI reset clears the slave at the third rising edge of
 ``axi_clk`` after ``axi_rst_n`` falls, or the fourth if it falls within an
 edge's setup and hold window. Handshakes before that edge complete on both
 sides.
@@ -200,7 +203,8 @@ No port accepts a transfer while the logic behind it is in reset:
 ``job_ready``, ``evt_valid``, ``res_valid`` are low while the core's units
 are in reset. The AXI ready outputs are low from the edge at which the slave
 takes either reset until that reset's release has passed its synchronizer,
-and the response valid outputs from the edge at which it takes an AXI reset.
+and after a core reset until the units have left reset. The response valid
+outputs are low from the edge at which the slave takes an AXI reset.
 
 Test access
 -----------

@@ -63,10 +63,12 @@ other).
 
 Each domain has its own active-low reset. The core and AXI resets pass
 two-flop synchronizers of both edges, so that neither reset changes a flop
-between clock edges. The core's units clear just after an edge, through
-their reset copies, and the flops on both sides of the AXI crossing clear at
-a later edge, so no crossing flop samples a unit while it clears, and a
-register write is taken whole or not at all. The AXI slave has no
+between clock edges. The AXI slave takes the core reset first, and the
+core's units two ``core_clk`` edges later, just after an edge, through their
+reset copies, so the slave accepts no transfer while they are in reset. The
+register file's crossing flops clear at the edge after the units, so no
+crossing flop samples a unit while it clears, and a register write is taken
+whole or not at all. The AXI slave has no
 asynchronous reset. ``jtag_trst_n`` clears the TAP directly, so the TAP
 follows TMS from the first TCK edge after release. In ``test_mode`` all
 synchronizers are bypassed and the reset pins drive the flops.

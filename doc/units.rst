@@ -30,10 +30,12 @@ instantiates ``sg13g2_slgcp_1`` (GATE = enable, SCE = scan_en).
 
 ``bcfe_sync2 #(WIDTH)``: two-flop synchronizer, ``clk``, ``rst_n``, ``d``,
 ``q``. ``bcfe_reset_sync``: ``clk``, ``rst_n_in``, ``test_mode``,
-``rst_n_sync_out`` (both edges through two flops, bypassed in
-``test_mode``). The core's reset copies, one per unit, are cleared by its
-output, and the AXI slave and the crossing flops take it as a synchronous
-clear.
+``rst_n_sync_out`` (both edges through two flops) and ``rst_n_late_out``
+(the same reset two edges later), both bypassed in ``test_mode``. The AXI
+slave takes the core's ``rst_n_sync_out`` as a synchronous clear. The core's
+reset copies, one per unit, are cleared by its ``rst_n_late_out``, and the
+register file's crossing flops take that as a synchronous clear, so the
+slave stops accepting before the units clear.
 
 Segmenter: ``bcfe_segmenter``
 -----------------------------
