@@ -67,7 +67,37 @@ fails = "bench"
 start = "build/bcfe_eco2/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic", "netlist"]
 except = [
-  # the slave's new bypass gate
-  "eco3_*",
+  # the slave's new bypass gate, and its two clear gates, which take it in place of _161982_
+  "eco3_*", "eco2_and_core_reset_seen", "eco2_and_ready_enable",
+  # the two release stages, which become the late stages under the new synthesis's names
+  "u_core_reset.release_stage*", "u_core_reset.late_stage*",
+  # the flop after late_stage[0] in its scan chain, whose scan input now reads the renamed register
+  "u_core_reset.sync_stage[0]*",
+  # the bypass gates of the reset copies and of the register file's synchronous clear, moved from
+  # sync_stage[1] to late_stage[1]
+  "_161981_", "_172674_",
+  # the registers whose logic reads late_stage[1] (scripts/register_fanout.py on the final netlist):
+  # the reset copies and the register file's crossing flops
+  "reset_copy*", "core_up*", "core_busy*", "core_ack*", "core_error*", "core_rdata*",
 ]
 reason = "The ECO turns the core synchronizer's two unused release stages into the late stages, moves the bypass gates of the reset copies and of the register file's synchronous clear onto the second of them, and gives the AXI slave's two clear gates a bypass gate of their own on the synchronizer's output"
+
+# Planned size of the change, in the check's terms, which go by instance name and leave filler
+# cells out: one gate in, and the two late stages counted as their new names added and the release
+# stages' names removed; nothing moved. Nine nets change pins, and the router reroutes a few
+# neighbours around them.
+[[goal]]
+figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 15
