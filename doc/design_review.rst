@@ -521,8 +521,10 @@ bench's patch ``eco/reset_tests.patch``.
        ``core_up`` take the core reset two ``core_clk`` edges after the
        synchronizer output that the slave takes, so the slave stops
        accepting no later than the edge after which the units clear.
-     - ``reset_order``: a read and a write presented in each ``core_clk``
-       cycle around the fall of ``core_rst_n``, from both parities of the
-       fall, with no handshake at an edge at which the register file's
-       reset copy is low and one response each.
+     - ``reset_core`` (its ``reset_order`` part): a read, a write or both
+       presented beside a fall of ``core_rst_n`` after each ``core_clk``
+       edge from 7 before to 13 after the request, both parities, with one
+       response each; every run: no handshake while ``raw_out_valid`` is
+       low behind a steady ``raw_in_valid``, or while the interface's edges
+       put the register file in reset.
      - closed by release 1.6: fails on release 1.5's RTL, passes on release 1.6's
