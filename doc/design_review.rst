@@ -527,4 +527,4 @@ bench's patch ``eco/reset_tests.patch``.
        response each; every run: no handshake while ``raw_out_valid`` is
        low behind a steady ``raw_in_valid``, or while the interface's edges
        put the register file in reset.
-     - closed by release 1.6: fails on release 1.5's RTL, passes on release 1.6's
+     - closed by release 1.6: fails on release 1.5's RTL, passes on release 1.6's (``make ci-eco3``, and sign-off's bench and faults in ``make signoff`` of 3bb9d2b)

@@ -100,8 +100,9 @@ skew of each tree inside the block:
 .. The table below is filled from the final stage's reports/clocks_slow.txt and
    clocks_fast.txt by scripts/clock_table.py.
 
-Measured on the final database of release 1.5 (ECO 2, ``make
-eco2-handoff`` at 8 threads, ``runs/release-1.5.rst``), with each corner's
+Measured on the final database of release 1.6 (ECO 3, ``make
+eco3-handoff`` at 8 threads in ``make signoff`` of 3bb9d2b, ``runs/release-1.6.rst``;
+release 1.5's table was the same), with each corner's
 parasitics at its sign-off scale (the nominal extraction times 1.12 at the
 slow corner and 0.88 at the fast corner), without derates:
 
@@ -149,10 +150,12 @@ only the block, sets the port budgets below and compares each interface's
 worst slack with the block's own timing at the same corner, on the same
 SPEF. The top's clocks must be propagated, because OpenSTA takes the view's
 insertion off again for an ideal clock. On the hand-off database of release
-1.5, every interface agrees within 23 ps at both corners, and the check's
-tolerance is 30 ps. ``jtag_tdo`` hold reads 1.0901 ns in the view against the
-block's 1.0920 ns at the slow corner, and 0.3787 against 0.3795 ns at the fast
-corner (``make eco2-final-checks`` of 05eb4f1, run record *Release 1.5*).
+1.6, every interface agrees within 23 ps at both corners (22.3 ps at
+``tap_in`` setup, slow), and the check's tolerance is 30 ps. ``jtag_tdo``
+hold reads 1.0902 ns in the view against the block's 1.0920 ns at the slow
+corner, and 0.3787 against 0.3795 ns at the fast corner (``make
+eco3-final-checks`` in ``make signoff`` of 3bb9d2b, run record *Release
+1.6*).
 Releases 1.2 and 1.3 had an xnor as the TAP's clock inverter, which gave the
 latest TDO path more slew than the earliest, and their views read TDO hold 56
 ps better than the block at the slow corner and 21 ps at the fast. A chip
@@ -262,7 +265,8 @@ workload power, slow corner            68.0 mW, with the activity of the bench's
                                        whole run (e73de41); 67.7 mW on release 1.0 (86a8edc) and
                                        67.9 mW on release 1.1 (69997fb); 67.985 mW on the
                                        signed-off releases 1.3 (5beb6c4) and 1.4 (8359dfb),
-                                       67.986 mW on release 1.5 (a1398b5).
+                                       67.986 mW on release 1.5 (a1398b5),
+                                       67.980 mW on release 1.6 (3bb9d2b).
 1.25 times the workload power          85.0 mW
 block's own static drop                0.34% on VSS (3.68 mV) and 0.30% on VDD (3.27 mV) at the
                                        workload's power, from the six supply taps of each net with

@@ -133,16 +133,20 @@ ends a run as step 6 does.
 Evidence
 --------
 
-The hand-off is release 1.5, ECO 2 on release 1.4's database, signed off
-by ``make signoff`` started at a1398b5 at 8 threads (run record *Release
-1.5*). On its final netlist the scan shift simulation and ``check_scan.py``
-gave the results below with the chain list under the ECO's two new flop
-names, the four-state reset simulation passed on the RTL, the synthesis
-netlist and the final netlist (counting the RTL's assertion errors from the
-release of the resets, since the synchronizers now take a reset's assertion
-at a clock edge), and the sign-off gate-level simulation passed 24 of 24
-with the patched bench, whose ``mbist`` run also overtakes a pore-model
-load with an MBIST run. Release 1.4, ECO 1 on release 1.3's database, was
+The hand-off is release 1.6, ECO 3 on release 1.5's database, signed off
+by ``make signoff`` in a checkout of 3bb9d2b at 8 threads (run record *Release
+1.6*). On its final netlist the scan shift simulation and ``check_scan.py``
+gave the results below with the chain list under the names of ECO 2's two
+parity flops and ECO 3's two late reset stages, the four-state reset
+simulation passed on the RTL, the synthesis netlist and the final netlist
+(counting the RTL's assertion errors from the release of the resets), and
+the sign-off gate-level simulation passed 24 of 24 with the patched
+bench, whose ``reset_core`` run also presents AXI transfers beside a core
+reset after every ``core_clk`` edge around its fall. Release 1.5, ECO 2 on
+release 1.4's database, was signed off by ``make signoff`` started at
+a1398b5 at 8 threads (run record *Release 1.5*), with the same scan and
+four-state results, and its ``mbist`` run also overtakes a pore-model load
+with an MBIST run. Release 1.4, ECO 1 on release 1.3's database, was
 signed off by ``make signoff`` of 8359dfb at 8 threads (run record *ECO 1:
 one-slew TAP clock inverter, release 1.4*), with the same scan and
 four-state results, and its ``tap`` run also reads IDCODE with

@@ -131,4 +131,7 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-27  7c76752  ECO 3       +0.042   0           +0.091            0     2.272 mm2   release-1.6.rst
                      (routed,
                      own STA)
+2026-12-27  3bb9d2b  sign-off    passes   0           passes            0     2.272 mm2   release-1.6.rst
+                     (ECO 3,
+                     clean)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

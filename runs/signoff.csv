@@ -47,3 +47,19 @@ bcfe_eco2,setup_slack_ns,0.041906
 bcfe_eco2,synth_cells,101660
 bcfe_eco2,timed_endpoints,184689
 bcfe_eco2,wire_length_um,8.96946e+06
+bcfe_eco3,bench_job_cycles,3101
+bcfe_eco3,bench_traffic_end_ns,634979
+bcfe_eco3,bench_traffic_start_ns,432544
+bcfe_eco3,cell_area_um2,2.27198e+06
+bcfe_eco3,core_area_um2,6.88807e+06
+bcfe_eco3,die_area_um2,7.00564e+06
+bcfe_eco3,excepted_endpoints,6453
+bcfe_eco3,exceptions,25
+bcfe_eco3,hold_slack_ns,0.090829
+bcfe_eco3,max_delays_ns,8.696
+bcfe_eco3,period_ns,8.6955
+bcfe_eco3,power_mw,67.9804
+bcfe_eco3,setup_slack_ns,0.041906
+bcfe_eco3,synth_cells,101932
+bcfe_eco3,timed_endpoints,184684
+bcfe_eco3,wire_length_um,8.96956e+06

@@ -12,42 +12,77 @@ four slices between the sensor readout (west) and the DMA (east).
 
 ![layout](runs/layout.png)
 
-Final database of release 1.5, the hand-off (ECO 2 on release 1.4, which
-is ECO 1 on release 1.3; at this scale the picture is release 1.3's pixel
-for pixel): segmenter green, PE row red, rest of the aligner blue, other
-named flops orange, unnamed logic and fill grey, macros dark grey. The pin
-channels between the SRAM rows carry wiring only.
+Final database of release 1.6, the hand-off (ECO 3 on release 1.5, which
+is ECO 2 on release 1.4, ECO 1 on release 1.3; at this scale the picture is
+release 1.3's pixel for pixel): segmenter green, PE row red, rest of the
+aligner blue, other named flops orange, unnamed logic and fill grey, macros
+dark grey. The pin channels between the SRAM rows carry wiring only.
 
-**Status: release 1.5 (ECO 2) is the signed-off hand-off.** `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`, started at a1398b5, gave SIGNOFF PASS
-bcfe_eco2 (32 checks passed; not applicable: levels, record) on 2026-12-27. Its build folder was made empty
-that day at 00:12, and every stage in it was built by make from committed
-files: release 1.3's and ECO 1's that night (00:13 to 04:22), ECO 2's
-from 07:11 to 08:00 (`make eco2-handoff` on the content of a1398b5), which
-`make signoff` then found up to date. Its own final checks (`make
-eco2-final-checks`) ran with the four-state flag of 05eb4f1, which landed
-while the sign-off command ran, and passed (run record *Release 1.5*). The
-DRC left out the kit's density rules, which the configuration does not ask
-for: the block has no metal fill, and sign-off prints "density was not
+**Status: release 1.6 (ECO 3) is the signed-off hand-off.** `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`, started on 2026-12-27 at 15:21 in a
+checkout of 3bb9d2b with an empty build folder, gave SIGNOFF PASS bcfe_eco3 (32 checks passed;
+not applicable: levels, record), and
+its own final checks (`make eco3-final-checks`) passed (run record *Release
+1.6*). Every stage was built by make from committed files: release 1.3's,
+ECO 1's, ECO 2's and ECO 3's stages from 15:21 to 18:11 (the three ECO
+syntheses in a second make beside it, `make -j3 THREADS=8 eco1-synth
+eco2-synth eco3-synth`), then the sign-off command from 18:11 to 20:01 and the
+final checks to 20:07.
+The DRC left out the kit's density rules, which the configuration does not
+ask for: the block has no metal fill, and sign-off prints "density was not
 checked" (see the integration notes, Outline and pins). `signoff/pending`
 is empty.
 
-The hand-off is ECO 2's database, `build/bcfe_eco2/9_final.odb`, and its
-views in `build/bcfe_eco2/handoff/`, which `make signoff` builds and signs
-off with `signoff/bcfe_eco2.toml`. Release 1.4's database,
-`build/bcfe_eco1/9_final.odb`, is ECO 2's start and stays as it was
-released; `make signoff-eco1` signs it off with `signoff/bcfe_eco1.toml`.
-Release 1.3's database, `build/bcfe/9_final.odb`, stays as it was released
-too: its RTL, bench and flow scripts are frozen, make rebuilds it
-unchanged, and `make signoff-release` signs it off with
-`signoff/bcfe.toml`.
+The hand-off is ECO 3's database, `build/bcfe_eco3/9_final.odb`, and its
+views in `build/bcfe_eco3/handoff/`, which `make signoff` builds and signs
+off with `signoff/bcfe_eco3.toml`. Each earlier release's database is the
+next one's start and stays as it was released: release 1.5's,
+`build/bcfe_eco2/9_final.odb` (`make signoff-eco2`, `signoff/bcfe_eco2.toml`),
+release 1.4's, `build/bcfe_eco1/9_final.odb` (`make signoff-eco1`,
+`signoff/bcfe_eco1.toml`), and release 1.3's, `build/bcfe/9_final.odb`
+(`make signoff-release`, `signoff/bcfe.toml`), whose RTL, bench and flow
+scripts are frozen, so make rebuilds it unchanged.
 
-The documents describe release 1.5. Release 1.4 differs from them in four
-ways, listed as design review cases 40 to 43 with their fixes: a reset
-asserted between two clock edges reaches the AXI slave's handshake and
-response flops at once, a `CTRL` write during an MBIST run can mark the
-erased pore model loaded, and its hand-off SPEF files, Liberty views and
-clock table are at nominal RC.
+The documents describe release 1.6. Release 1.5 differs from them in one
+way, design review case 44: its units take a core reset two `core_clk`
+edges earlier, so the AXI slave can complete a handshake while they are in
+reset.
+
+## Release 1.6: ECO 3
+
+Release 1.6 clears the core's units, the register file among them, two
+`core_clk` edges later than release 1.5, after the AXI slave has taken the
+core reset, so that no AXI handshake completes while they are in reset
+(design review case 44). The change is made as ECOs 1 and 2 were: the RTL,
+bench and constraint changes are patches that make applies to copies of
+release 1.5's (the released RTL with the patches of ECOs 1 and 2), and a
+script changes release 1.5's final database, which stays as it is.
+
+| part | file |
+|---|---|
+| the core synchronizer's late output, two edges after its output, for the reset copies and the register file's synchronous clear | `eco/reset_order.patch` |
+| the bench's `reset_order` test (in the `reset_core` run) and the new edges of its reset checks | `eco/reset_order_tests.patch` |
+| the reset constraints' comment, on a copy of the constraints | `eco/reset_order_sdc.patch` |
+| ECO script on release 1.5's final database, and the timing check of an ECO | `flow/eco3.tcl`, `flow/eco_timing.tcl` |
+| make stages, from the patched copies to the hand-off views | `flow/eco3.mk` |
+| the chain list under the late stages' names | `handoff/eco3/scan_chains.txt` |
+| sign-off configuration, with `[frozen]` and goals on the frozen figures | `signoff/bcfe_eco3.toml`, `eco/bcfe_eco3.json` |
+| run record | `runs/release-1.6.rst` |
+
+The core synchronizer's two release stages, unused since ECO 2 and still in
+the scan chains, become the late stages under the new synthesis's names.
+The bypass gates of the reset copies and of the register file's clear move
+onto the second one, and the slave's two clear gates get a bypass gate of
+their own on the synchronizer's output. In sign-off's terms that is 3 cells
+added (the gate and the two names), 2 removed (the old names), none moved
+and 13 nets rerouted (goals 3, 2, 0 and 15), fill aside. Detailed routing
+ended with no violation and no antenna violation, and every mode's worst
+setup and hold slack equals release 1.5's at both corners.
+
+On release 1.5's RTL the `reset_core` run fails (sign-off's `faults`), and
+on the patched RTL all twelve bench runs pass at 12 PEs (`make ci-eco3`:
+bench 17 of 17) and at 16 PEs (`scripts/bench_num_pe.sh 16` with
+`BENCH_RTL`, `BENCH_TB` and `BENCH_DESIGN` naming ECO 3's copies).
 
 ## Release 1.5: ECO 2
 
@@ -82,18 +117,16 @@ synthesis. In the check's terms that is 49 cells added, 8 removed, 1 moved
 (the name `band_parity`), 1 resized and 94 nets rerouted (goals 49, 8, 1
 and 100). Detailed routing ended with no violation and no antenna
 violation, and every mode's worst setup and hold slack equals release
-1.4's at both corners.
+1.4's at both corners. Release 1.5 was signed off by `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` started at a1398b5 (SIGNOFF PASS
+bcfe_eco2, 32 checks passed, 2026-12-27); `make signoff-eco2` runs that
+sign-off today.
 
 On release 1.4's RTL the new tests fail (`reset_axi`, `reset_core` and
 `mbist`), and on the patched RTL all twelve bench runs pass (`make ci-eco2`:
 bench 17 of 17), with coverage and mutants passing (the three known
 survivors, 25, 96 and 107) and both faults of the configuration caught.
 
-The change was first to be a new run of the release's stages on the
-patched copies, because `equiv` failed on the ECO's first database (the
-parity names). That run reached global routing at -2.319 ns of setup and
-was stopped once the ECO could carry the change; its scripts are no longer
-in the tree, and the run record keeps what it did.
 
 ## Release 1.4: ECO 1
 
@@ -170,25 +203,26 @@ report, a review or a failing test, written in its commit.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 101,660 cells in the synthesized netlist of release 1.5 (ECO 2's patched RTL), 98,942 of them logic; 102,204 in release 1.4's, 102,053 in release 1.3's, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst` |
+| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 101,932 cells in the synthesized netlist of release 1.6 (ECO 3's patched RTL), 99,207 of them logic, 14,947 registers; 101,660 in release 1.5's, 98,942 of them logic; 102,204 in release 1.4's, 102,053 in release 1.3's, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst`; 3bb9d2b release 1.6 (`runs/release-1.6.rst`) |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%), 60.45% after ECO 1 and after ECO 2 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 531f197 release 1.2 (`runs/release-1.2.rst`), the build that releases 1.3 and 1.4 start from |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%), 60.45% after ECOs 1, 2 and 3 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 531f197 release 1.2 (`runs/release-1.2.rst`), the build that releases 1.3 and 1.4 start from |
 | placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 69997fb `runs/release-1.1.rst` |
 | global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 48b4c8f `runs/closure-1.rst` |
-| detailed routing | no DRC marker | 0 routing markers, also after the reroutes of ECO 1 and ECO 2; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
-| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99), setup +0.042 ns and hold +0.091 ns at worst, the same after ECO 1 and after ECO 2; -0.379 ns on release 1.0 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
-| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55), releases 1.3, 1.4 and 1.5; largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
-| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database, the same after ECO 1 and after ECO 2 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
-| antennas | none | 0 nets at sign-off | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist (release 1.5 with its chain list under the two renamed flops) | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (release 1.5 counting the RTL's assertion errors from the resets' release) | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes; 0.34% (3.68 mV) at 67.99 mW on release 1.5 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
+| detailed routing | no DRC marker | 0 routing markers, also after the reroutes of ECOs 1, 2 and 3; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
+| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99), setup +0.042 ns and hold +0.091 ns at worst, the same after ECOs 1, 2 and 3; -0.379 ns on release 1.0 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
+| clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55), releases 1.3 to 1.6; largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
+| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database, the same after ECOs 1, 2 and 3 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
+| antennas | none | 0 nets at sign-off | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist (release 1.6 with its chain list under the four names that ECOs 2 and 3 change) | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (releases 1.5 and 1.6 counting the RTL's assertion errors from the resets' release) | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes; 0.34% (3.68 mV) at 67.99 mW on release 1.5 and at 67.98 mW on release 1.6 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
 | routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass (release 1.5: lines 98.0%, branches 96.1%, mutants 96.7%, control mutants 90.0%); three survivors printed (25, 96, 107 on releases 1.4 and 1.5; 24, 96, 107 on release 1.3, the same three), each analysed in `runs/bench-mutants.rst`; ECO 1's new survivor 4 is caught by the patched `tap` test | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
-| abstract views | the LEF and Liberty views time each interface as the block does | release 1.5, on each corner's SPEF at its sign-off scale: every interface within 0.023 ns at both corners, `tap_out` hold -0.0019 ns at slow (check at 0.030 ns); release 1.4 (nominal SPEF) within 0.025 ns; +0.056 ns on release 1.3 | 05eb4f1 release 1.5 (`runs/release-1.5.rst`, `make eco2-final-checks`); 8359dfb release 1.4 (`runs/eco-1.rst`), `make check-abstract` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass (releases 1.5 and 1.6: lines 98.0%, branches 96.1%, mutants 96.7%, control mutants 90.0%); three survivors printed (25, 96, 107 on releases 1.4 to 1.6; 24, 96, 107 on release 1.3, the same three), each analysed in `runs/bench-mutants.rst`; ECO 1's new survivor 4 is caught by the patched `tap` test | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
+| abstract views | the LEF and Liberty views time each interface as the block does | releases 1.6 and 1.5, on each corner's SPEF at its sign-off scale: every interface within 0.023 ns at both corners (release 1.6: `tap_in` setup -0.0223 ns at slow, 0.008 ns at most at fast), `tap_out` hold -0.0018 ns (1.6) and -0.0019 ns (1.5) at slow (check at 0.030 ns); release 1.4 (nominal SPEF) within 0.025 ns; +0.056 ns on release 1.3 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`, `make eco3-final-checks`); 05eb4f1 release 1.5 (`runs/release-1.5.rst`, `make eco2-final-checks`); 8359dfb release 1.4 (`runs/eco-1.rst`), `make check-abstract` |
 | ECO 1 change | no unchanged cell moved, cells added and removed as the patch needs, rerouted nets bounded | 2 cells added (at most 2), 1 removed (at most 1), 0 moved, 6 nets rerouted (at most 12), fill aside | 8359dfb release 1.4 (`runs/eco-1.rst`), sign-off's `frozen` and `goals` |
 | ECO 2 change | no unchanged cell moved, cells added and removed as the patches need, rerouted nets bounded | 49 cells added (at most 49), 8 removed (at most 8), 1 moved and 1 resized (the name `band_parity`, now on PE 7's flop), 94 nets rerouted (at most 100), fill aside, in sign-off's terms, which go by instance name | a1398b5 release 1.5 (`runs/release-1.5.rst`), sign-off's `frozen` and `goals` |
+| ECO 3 change | no unchanged cell moved, cells added and removed as the patches need, rerouted nets bounded | 3 cells added (at most 3: the gate `eco3_bypass_slave_reset` and the late stages' two names), 2 removed (at most 2: the release stages' names), 0 moved, 0 resized, 13 nets rerouted (at most 15), fill aside, in sign-off's terms | 3bb9d2b release 1.6 (`runs/release-1.6.rst`), sign-off's `frozen` and `goals` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
@@ -205,18 +239,19 @@ shows it failing on a bad input.
 | `model/` | bit-accurate reference model of the segmenter and aligner, its self-test and a signal generator |
 | `doc/` | specification, function and arithmetic, interface, units, integration notes, production test, design review |
 | `flow/` | synthesis, floorplan, pins, scan, power grid, placement, clock tree, routing and finish stages, SDC by mode |
-| `signoff/` | sign-off configurations (release 1.3, ECO 1 for release 1.4, ECO 2 for release 1.5, with what they share) and the locked limits |
-| `eco/` | the patches of ECO 1 and release 1.5 (RTL, bench, constraints, flow scripts) and their design JSONs |
+| `signoff/` | sign-off configurations (release 1.3, ECO 1 for release 1.4, ECO 2 for release 1.5, ECO 3 for release 1.6, with what they share) and the locked limits |
+| `eco/` | the patches of ECOs 1, 2 and 3 (RTL, bench, constraints, flow scripts) and their design JSONs |
 | `scripts/` | the project's own checks and utilities |
-| `handoff/` | the hand-off text views (pin order, chain order, spreader and compactor equations), copied from a build; `handoff/eco2/` holds release 1.5's chain order |
+| `handoff/` | the hand-off text views (pin order, chain order, spreader and compactor equations), copied from a build; `handoff/eco2/` and `handoff/eco3/` hold the chain order of releases 1.5 and 1.6 |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Hand-off views
 
-`make eco2-handoff` builds every view from ECO 2's final database into
-`build/bcfe_eco2/handoff/`, the hand-off set of release 1.5; `make
-eco1-handoff` and `make handoff` build the same views of releases 1.4 and
-1.3 into `build/bcfe_eco1/handoff/` and `build/bcfe/handoff/`. The chip team's rules for
+`make eco3-handoff` builds every view from ECO 3's final database into
+`build/bcfe_eco3/handoff/`, the hand-off set of release 1.6; `make
+eco2-handoff`, `make eco1-handoff` and `make handoff` build the same views
+of releases 1.5, 1.4 and 1.3 into `build/bcfe_eco2/handoff/`,
+`build/bcfe_eco1/handoff/` and `build/bcfe/handoff/`. The chip team's rules for
 using them are in `doc/integration.rst`, and scan and MBIST in
 `doc/test.rst`.
 
@@ -235,14 +270,15 @@ The three text files are also committed under `handoff/`, and sign-off
 compares the committed copies with the ones just built. ECO 1 changes none
 of them; ECO 2 changes two names in the chain order, whose copy is
 `handoff/eco2/scan_chains.txt` (release 1.3's list with the ECO's renames,
-by `flow/rename_chains.py`). After a run that changes them, copy them from
+by `flow/rename_chains.py`), and ECO 3 two more, in
+`handoff/eco3/scan_chains.txt` (with the renames of both ECOs). After a run that changes them, copy them from
 the build's `handoff/` folder and commit them with the run. `make
 check-abstract` reads the LEF and both Liberty views into a one-instance top
 (`tests/cases/bcfe_chip.v`) with the port budgets and compares each
 interface's worst slack with the block's own at the same corner, on the
 same SPEF, within 0.030 ns; `make check-abstract-selftest` shows it failing
 on a damaged copy of the slow view. Both run in `make final-checks`, `make
-eco1-final-checks` and `make eco2-final-checks`.
+eco1-final-checks`, `make eco2-final-checks` and `make eco3-final-checks`.
 
 ## Tools
 
@@ -256,9 +292,10 @@ Python module, Python 3.11, GNU make, and the IHP SG13G2 kit at
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and
 mutants through `signoff run signoff/bcfe.toml --only
-lock,design,bench,coverage,mutants`, and ECO 1's and release 1.5's patched
-RTL and bench through `signoff run signoff/bcfe_eco1.toml` and
-`signoff/bcfe_eco2.toml` with `--only lock,design,bench`, beside the
+lock,design,bench,coverage,mutants`, and the patched RTL and bench of
+releases 1.4, 1.5 and 1.6 through `signoff run signoff/bcfe_eco1.toml`,
+`signoff/bcfe_eco2.toml` and `signoff/bcfe_eco3.toml` with `--only
+lock,design,bench`, beside the
 flow through placement, then `signoff run --early` on the placed database
 and the floorplan, scan, target and four-state checks with their self-tests.
 Stages are redone when the content of their inputs changes, never for a
@@ -266,16 +303,17 @@ file's date alone, so a new checkout beside a kept build folder rebuilds
 nothing. `THREADS` (default 4) pins the thread count, since runs repeat
 exactly only at a fixed count; the builds here used 8.
 
-`make signoff` signs off the hand-off, release 1.5. It builds every stage of
+`make signoff` signs off the hand-off, release 1.6. It builds every stage of
 release 1.3 from synthesis to its final database (detailed route, timing
 ECO), then ECO 1 on that database (its patched copies, their synthesis, the
-ECO and its final database), then ECO 2 on ECO 1's database in the same way
-with ECO 2's hand-off views, runs `signoff run signoff/bcfe_eco2.toml` and
-then our own checks on ECO 2's final database and netlist (`make
-eco2-final-checks`). `make signoff-eco1` does the same for release 1.4 with
-`signoff/bcfe_eco1.toml` and `make eco1-final-checks`, and `make
-signoff-release` for release 1.3 alone with `signoff/bcfe.toml` and `make
-final-checks`. Each takes `SIGNOFF_FLAGS=--record` to renew its rows of
+ECO and its final database), then ECO 2 on ECO 1's database and ECO 3 on
+ECO 2's in the same way with ECO 3's hand-off views, runs `signoff run
+signoff/bcfe_eco3.toml` and then our own checks on ECO 3's final database
+and netlist (`make eco3-final-checks`). `make signoff-eco2` does the same
+for release 1.5 with `signoff/bcfe_eco2.toml` and `make eco2-final-checks`,
+`make signoff-eco1` for release 1.4 with `signoff/bcfe_eco1.toml` and `make
+eco1-final-checks`, and `make signoff-release` for release 1.3 alone with
+`signoff/bcfe.toml` and `make final-checks`. Each takes `SIGNOFF_FLAGS=--record` to renew its rows of
 `runs/signoff.csv`. On 8
 threads from a clean checkout of 69997fb the flow took 4 h 20 min on the
 machine of release 1.1 (detailed routing and the timing ECO's two steps 2 h
@@ -285,7 +323,12 @@ check of every mode and corner 5 min with five sessions side by side, final
 stage 1 min, views 6 min with four side by side). ECO 2 adds about 45
 minutes more in one make without -j (route 11 min, extraction 1 min, the
 timing check of five modes at two corners 13 min, final stage 1 min, views
-15 min). Sign-off took 3 h 27 min on release 1.3 (20:20 to
+15 min), and ECO 3 about 40 minutes (synthesis 6 min beside a route of 9
+min, extraction 2 min, the timing check 11 min, final stage and views 14
+min). On the machine of release 1.6 the whole flow of `make signoff`, from
+an empty build folder to ECO 3's views, took 2 h 50 min at 8 threads
+(release 1.3's stages 2 h 4 min, ECO 3's 20 min). The timing sessions of an ECO must not run side by side: each writes
+the corrected SRAM views into the build folder. Sign-off took 3 h 27 min on release 1.3 (20:20 to
 23:47), over three hours of it in the DRC, whose slowest deck (part 0 of the
 extra rules) ran 3 h 6 min on one core; sign-off holds about 11 GB beside
 the DRC's lanes (up to 6 GB each), so leave it the machine's memory. The
@@ -301,6 +344,8 @@ make eco1-route       # ECO 1 on release 1.3's final database, to its routed dat
 make eco1-handoff     # ECO 1's final database and hand-off views
 make eco2-route       # release 1.5 as ECO 2 on release 1.4's final database, to its routed database
 make eco2-handoff     # release 1.5: ECO 2's final database and hand-off views
+make eco3-route       # release 1.6 as ECO 3 on release 1.5's final database, to its routed database
+make eco3-handoff     # release 1.6: ECO 3's final database and hand-off views
 scripts/bench_num_pe.sh 16   # every bench run at 16 PEs
 ```
 
