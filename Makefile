@@ -132,11 +132,11 @@ ci-eco3: eco3-rtl $(ECO3_SDC_FILES)
 	$(SIGNOFF) run signoff/bcfe_eco3.toml -j 2 --only lock,design,bench --out build/signoff-ci-eco3
 
 # Whole sign-off of the hand-off, release 1.6: ECO 3 (flow/eco3.mk) on ECO 2's database (flow/eco2.mk),
-# which is ECO 2 on ECO 1's (flow/eco1.mk) on release 1.3's. The release's stages, the three ECOs and ECO
-# 3's hand-off views, the sign-off command on ECO 3's configuration, and our own checks on ECO 3's final
-# database and netlist. The own checks run whatever the verdict, and the target fails if the command or
-# any of them fails. signoff-eco2, signoff-eco1 and signoff-release do the same for releases 1.5, 1.4
-# and 1.3.
+# which is ECO 2 on ECO 1's (flow/eco1.mk) on release 1.3's. The release's stages, the three ECOs, ECO
+# 3's hand-off views and its patched copies of the RTL and bench, the sign-off command on ECO 3's
+# configuration, and our own checks on ECO 3's final database and netlist. The own checks run whatever
+# the verdict, and the target fails if the command or any of them fails. signoff-eco2, signoff-eco1
+# and signoff-release do the same for releases 1.5, 1.4 and 1.3.
 FINAL_DB = $(BUILD)/9_final.odb
 # the log whose area report the target check holds against the final database
 FINAL_TARGETS_LOG ?= $(LOGS)/8_skew.log

@@ -83,8 +83,11 @@ $(ECO1)/9_final.odb: $(ECO1)/final.stamp
 ECO1_MAKE = $(MAKE) BUILD=$(ECO1) RELEASE_BUILD=$(RELEASE_BUILD) FINAL_BY_ECO=1 RTL_FILES="$(ECO1_RTL_FILES)" \
   FOUR_STATE=build/fourstate_eco1 FOUR_STATE_DESIGN=eco/bcfe_eco1.json FINAL_TARGETS_LOG=$(ECO1_LOGS)/9_final.log \
   FLOORPLAN_SELFTEST_DB=$(RELEASE_BUILD)/5_place.odb
+# The hand-off brings the patched bench too, which the sign-off command's bench, gatesim, coverage,
+# power and ir checks run
 .PHONY: eco1-handoff eco1-final-checks
-eco1-handoff: $(RELEASE_BUILD)/9_final.odb $(RELEASE_BUILD)/handoff/scan_chains.txt $(RELEASE_BUILD)/handoff/scan_codec.txt eco1-synth
+eco1-handoff: $(RELEASE_BUILD)/9_final.odb $(RELEASE_BUILD)/handoff/scan_chains.txt $(RELEASE_BUILD)/handoff/scan_codec.txt eco1-synth \
+  $(ECO1_BENCH)
 	$(ECO1_MAKE) handoff
 eco1-final-checks:
 	$(ECO1_MAKE) final-checks

@@ -113,9 +113,11 @@ ECO2_MAKE = $(MAKE) BUILD=$(ECO2) RELEASE_BUILD=$(RELEASE_BUILD) FINAL_BY_ECO=1 
   VIEWS_STAMP_EXTRA="flow/spef_corner.py -- EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast)" \
   SCAN_RENAMES=$(ECO2)/renames.txt FOUR_STATE=build/fourstate_eco2 FOUR_STATE_FLAGS=--errors-after-release FOUR_STATE_DESIGN=eco/bcfe_eco2.json FINAL_TARGETS_LOG=$(ECO2_LOGS)/9_final.log \
   FLOORPLAN_SELFTEST_DB=$(RELEASE_BUILD)/5_place.odb
+# The hand-off brings the patched bench too, which the sign-off command's bench, gatesim, coverage,
+# power and ir checks run
 .PHONY: eco2-handoff eco2-final-checks eco2-timing-selftest
 eco2-handoff: $(ECO2)/9_final.odb $(ECO2_SDC_FILES) $(ECO2_FINAL_TCL) $(RELEASE_BUILD)/handoff/scan_chains.txt \
-  $(RELEASE_BUILD)/handoff/scan_codec.txt eco2-synth
+  $(RELEASE_BUILD)/handoff/scan_codec.txt eco2-synth $(ECO2_BENCH)
 	$(ECO2_MAKE) handoff
 eco2-final-checks:
 	$(ECO2_MAKE) final-checks

@@ -119,9 +119,11 @@ ECO3_MAKE = $(MAKE) BUILD=$(ECO3) RELEASE_BUILD=$(RELEASE_BUILD) FINAL_BY_ECO=1 
   VIEWS_STAMP_EXTRA="flow/spef_corner.py -- EXTRACTION_SCALE_slow=$(EXTRACTION_SCALE_slow) EXTRACTION_SCALE_fast=$(EXTRACTION_SCALE_fast)" \
   SCAN_RENAMES=$(ECO3)/chain_renames.txt FOUR_STATE=build/fourstate_eco3 FOUR_STATE_FLAGS=--errors-after-release FOUR_STATE_DESIGN=eco/bcfe_eco3.json FINAL_TARGETS_LOG=$(ECO3_LOGS)/9_final.log \
   FLOORPLAN_SELFTEST_DB=$(RELEASE_BUILD)/5_place.odb
+# The hand-off brings the patched bench too, which the sign-off command's bench, gatesim, coverage,
+# power and ir checks run
 .PHONY: eco3-handoff eco3-final-checks eco3-timing-selftest
 eco3-handoff: $(ECO3)/9_final.odb $(ECO3)/chain_renames.txt $(ECO3_SDC_FILES) $(ECO3_FINAL_TCL) \
-  $(RELEASE_BUILD)/handoff/scan_chains.txt $(RELEASE_BUILD)/handoff/scan_codec.txt eco3-synth
+  $(RELEASE_BUILD)/handoff/scan_chains.txt $(RELEASE_BUILD)/handoff/scan_codec.txt eco3-synth $(ECO3_BENCH)
 	$(ECO3_MAKE) handoff
 eco3-final-checks:
 	$(ECO3_MAKE) final-checks
