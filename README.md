@@ -227,8 +227,9 @@ report, a review or a failing test, written in its commit.
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
 (utilization, hold-buffer area, layers, supply taps), `check_scan.py`,
-`scan_shift_sim.py` and `four_state_reset.sh`. Each has a make target that
-shows it failing on a bad input.
+`scan_shift_sim.py`, `four_state_reset.sh` and `check_signoff_inputs.py`
+(the build files that each sign-off target makes before the command). Each
+has a make target that shows it failing on a bad input.
 
 ## Layout of the repository
 
@@ -298,6 +299,12 @@ releases 1.4, 1.5 and 1.6 through `signoff run signoff/bcfe_eco1.toml`,
 lock,design,bench`, beside the
 flow through placement, then `signoff run --early` on the placed database
 and the floorplan, scan, target and four-state checks with their self-tests.
+Before them, `make check-signoff-inputs` holds each sign-off target (`make
+signoff`, `signoff-eco2`, `signoff-eco1`, `signoff-release`) to the build
+files that its configuration names: make's database must show every one
+made before the target runs the sign-off command, so that the target passes
+from an empty build folder; its self-test drops the patched bench from ECO
+3's hand-off and must fail.
 Stages are redone when the content of their inputs changes, never for a
 file's date alone, so a new checkout beside a kept build folder rebuilds
 nothing. `THREADS` (default 4) pins the thread count, since runs repeat
@@ -307,7 +314,7 @@ exactly only at a fixed count; the builds here used 8.
 release 1.3 from synthesis to its final database (detailed route, timing
 ECO), then ECO 1 on that database (its patched copies, their synthesis, the
 ECO and its final database), then ECO 2 on ECO 1's database and ECO 3 on
-ECO 2's in the same way with ECO 3's hand-off views, runs `signoff run
+ECO 2's in the same way with ECO 3's hand-off views and its patched bench, runs `signoff run
 signoff/bcfe_eco3.toml` and then our own checks on ECO 3's final database
 and netlist (`make eco3-final-checks`). `make signoff-eco2` does the same
 for release 1.5 with `signoff/bcfe_eco2.toml` and `make eco2-final-checks`,
