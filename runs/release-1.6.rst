@@ -150,8 +150,13 @@ Sign-off
 --------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a checkout of
-3bb9d2b on 2026-12-27 on a new machine whose build folder was empty. Make
-built every stage from committed files from 15:21 to 18:11 (release 1.3's
+3bb9d2b on 2026-12-27 on a new machine whose build folder was empty. At
+3bb9d2b, ``make signoff`` does not build the ECOs' patched benches, which the
+sign-off command's bench, gatesim, coverage, power and ir checks run; ECO 3's
+copy, ``build/bcfe_eco3/tb/bcfe_tb.sv``, was made in that build folder by
+another make of ``eco3-rtl`` (by itself or through ``make ci-eco3``), which this record
+does not name. From 20e3390 on, each ECO's hand-off target builds its
+patched bench. Make built every stage from committed files from 15:21 to 18:11 (release 1.3's
 stages 2 h 4 min, ECO 3's 20 min; the three ECO syntheses in a second make
 beside it, ``make -j3 THREADS=8 eco1-synth eco2-synth eco3-synth``). ECO 3
 printed the ECO lines above, the route the same violation counts, and the

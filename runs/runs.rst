@@ -134,4 +134,9 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
 2026-12-27  3bb9d2b  sign-off    passes   0           passes            0     2.272 mm2   release-1.6.rst
                      (ECO 3,
                      clean)
+2026-12-28  20e3390  sign-off    passes   0           passes                              signoff-20e3390.rst
+                     (ECO 3,
+                     empty
+                     build,
+                     stopped)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

@@ -28,6 +28,17 @@ ECO 1's, ECO 2's and ECO 3's stages from 15:21 to 18:11 (the three ECO
 syntheses in a second make beside it, `make -j3 THREADS=8 eco1-synth
 eco2-synth eco3-synth`), then the sign-off command from 18:11 to 20:01 and the
 final checks to 20:07.
+At 3bb9d2b, `make signoff` did not build the ECOs' patched benches, which the
+sign-off command runs; that run had ECO 3's copy from another make of
+`eco3-rtl` in its build folder. From 20e3390 on, each ECO's hand-off target
+builds its patched bench, and CI's `make check-signoff-inputs` holds every
+sign-off target to the build files that its configuration names. A whole
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` of 20e3390 from an empty
+build folder, on 2026-12-28, built every stage and the bench copy itself
+and passed each check that the sign-off command printed before the end of
+the session stopped it (bench, coverage, gatesim, power, slack and 15
+more); it has no verdict yet, and DRC, LVS, ir, mutants and faults had not
+printed (run record *Sign-off of 20e3390 from an empty build folder*).
 The DRC left out the kit's density rules, which the configuration does not
 ask for: the block has no metal fill, and sign-off prints "density was not
 checked" (see the integration notes, Outline and pins). `signoff/pending`
