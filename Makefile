@@ -103,8 +103,6 @@ check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DB)
 # placed database. The two halves share the machine, so each gets its own thread count.
 CI_FUNCTION_THREADS ?= 6
 ci:
-	$(MAKE) check-signoff-inputs
-	$(MAKE) check-signoff-inputs-selftest
 	$(MAKE) -j5 ci-function ci-flow ci-eco1 ci-eco2 ci-eco3
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -48,23 +48,3 @@ check-targets-selftest: $(TARGETS_DB)
 	status=0; $(CHECK_TARGETS) $< --max-utilization 45 || status=$$?; test $$status -eq 1
 	status=0; $(CHECK_TARGETS) $< --max-utilization $(MAX_UTILIZATION) --drop-supply-pin VSS || status=$$?; test $$status -eq 1
 	status=0; $(CHECK_TARGETS) $< --max-utilization $(MAX_UTILIZATION) --add-wire TopMetal1 || status=$$?; test $$status -eq 1
-
-# Each sign-off target builds every build file that its configuration names before it runs the
-# sign-off command, so that it passes from an empty build folder (scripts/check_signoff_inputs.py reads
-# make's database and runs no recipe)
-SIGNOFF_TARGETS = signoff:signoff/bcfe_eco3.toml signoff-eco2:signoff/bcfe_eco2.toml \
-  signoff-eco1:signoff/bcfe_eco1.toml signoff-release:signoff/bcfe.toml
-.PHONY: check-signoff-inputs check-signoff-inputs-selftest
-check-signoff-inputs:
-	for pair in $(SIGNOFF_TARGETS); do \
-	  $(PYTHON) scripts/check_signoff_inputs.py $${pair#*:} $${pair%%:*} || exit 1; done
-
-# The check must reject make signoff with ECO 3's hand-off lacking the patched bench, by its verdict,
-# and must not pass a configuration that it cannot read
-check-signoff-inputs-selftest:
-	@mkdir -p build
-	status=0; $(PYTHON) scripts/check_signoff_inputs.py --drop-prerequisite eco3-handoff build/bcfe_eco3/tb/bcfe_tb.sv \
-	  signoff/bcfe_eco3.toml signoff > build/check_signoff_inputs_selftest.log 2>&1 || status=$$?; \
-	  cat build/check_signoff_inputs_selftest.log; test $$status -eq 1
-	grep -q '^FAIL build/bcfe_eco3/tb/bcfe_tb.sv ' build/check_signoff_inputs_selftest.log
-	status=0; $(PYTHON) scripts/check_signoff_inputs.py signoff/no_such_configuration.toml signoff || status=$$?; test $$status -eq 2

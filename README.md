@@ -18,31 +18,15 @@ release 1.3's pixel for pixel): segmenter green, PE row red, rest of the
 aligner blue, other named flops orange, unnamed logic and fill grey, macros
 dark grey. The pin channels between the SRAM rows carry wiring only.
 
-**Status: release 1.6 (ECO 3) is the signed-off hand-off.** `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`, started on 2026-12-27 at 15:21 in a
-checkout of 3bb9d2b with an empty build folder, gave SIGNOFF PASS bcfe_eco3 (32 checks passed;
-not applicable: levels, record), and
-its own final checks (`make eco3-final-checks`) passed (run record *Release
-1.6*). Every stage was built by make from committed files: release 1.3's,
-ECO 1's, ECO 2's and ECO 3's stages from 15:21 to 18:11 (the three ECO
-syntheses in a second make beside it, `make -j3 THREADS=8 eco1-synth
-eco2-synth eco3-synth`), then the sign-off command from 18:11 to 20:01 and the
-final checks to 20:07.
-At 3bb9d2b, `make signoff` did not build the ECOs' patched benches, which the
-sign-off command runs; that run had ECO 3's copy from another make of
-`eco3-rtl` in its build folder. From 20e3390 on, each ECO's hand-off target
-builds its patched bench, and CI's `make check-signoff-inputs` holds every
-sign-off target to the build files that its configuration names. A whole
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` of 20e3390 from an empty
-build folder, on 2026-12-28, built every stage and the bench copy itself
-and passed each check that the sign-off command printed before the end of
-the session stopped it (bench, coverage, gatesim, power, slack and 15
-more); it has no verdict yet, and DRC, LVS, ir, mutants and faults had not
-printed (run record *Sign-off of 20e3390 from an empty build folder*).
-The DRC left out the kit's density rules, which the configuration does not
-ask for: the block has no metal fill, and sign-off prints "density was not
-checked" (see the integration notes, Outline and pins). `signoff/pending`
-is empty.
+**Status: release 1.6 (ECO 3) is the hand-off. No whole `make signoff`
+from a clean checkout has passed yet**, so no run signs it off as the
+requirements define. The runs made so far, and how far each got, are in
+the run records *Release 1.6* and *Sign-off of 20e3390 from an empty build
+folder*. The DRC leaves out the kit's density rules, which the configuration
+does not ask for: the block has no metal fill, and sign-off prints "density
+was not checked" (see the integration notes, Outline and pins).
+`signoff/pending` lists nothing, and no whole run has yet given a verdict
+that could add to it.
 
 The hand-off is ECO 3's database, `build/bcfe_eco3/9_final.odb`, and its
 views in `build/bcfe_eco3/handoff/`, which `make signoff` builds and signs
@@ -238,9 +222,8 @@ report, a review or a failing test, written in its commit.
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
 (utilization, hold-buffer area, layers, supply taps), `check_scan.py`,
-`scan_shift_sim.py`, `four_state_reset.sh` and `check_signoff_inputs.py`
-(the build files that each sign-off target makes before the command). Each
-has a make target that shows it failing on a bad input.
+`scan_shift_sim.py` and `four_state_reset.sh`. Each has a make target that
+shows it failing on a bad input.
 
 ## Layout of the repository
 
@@ -310,12 +293,6 @@ releases 1.4, 1.5 and 1.6 through `signoff run signoff/bcfe_eco1.toml`,
 lock,design,bench`, beside the
 flow through placement, then `signoff run --early` on the placed database
 and the floorplan, scan, target and four-state checks with their self-tests.
-Before them, `make check-signoff-inputs` holds each sign-off target (`make
-signoff`, `signoff-eco2`, `signoff-eco1`, `signoff-release`) to the build
-files that its configuration names: make's database must show every one
-made before the target runs the sign-off command, so that the target passes
-from an empty build folder; its self-test drops the patched bench from ECO
-3's hand-off and must fail.
 Stages are redone when the content of their inputs changes, never for a
 file's date alone, so a new checkout beside a kept build folder rebuilds
 nothing. `THREADS` (default 4) pins the thread count, since runs repeat
