@@ -139,4 +139,10 @@ date        commit   stage       WNS      TNS         hold    overflow  DRC   ce
                      empty
                      build,
                      stopped)
+2026-12-29  9d5f843  sign-off    +0.042   0           +0.091            0     2.272 mm2   signoff-9d5f843.rst
+                     (ECO 3,
+                     clean
+                     checkout,
+                     20e3390's
+                     build)
 ==========  =======  ==========  =======  ==========  ======  ========  ====  ==========  ===================

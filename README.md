@@ -18,15 +18,18 @@ release 1.3's pixel for pixel): segmenter green, PE row red, rest of the
 aligner blue, other named flops orange, unnamed logic and fill grey, macros
 dark grey. The pin channels between the SRAM rows carry wiring only.
 
-**Status: release 1.6 (ECO 3) is the hand-off. No whole `make signoff`
-from a clean checkout has passed yet**, so no run signs it off as the
-requirements define. The runs made so far, and how far each got, are in
-the run records *Release 1.6* and *Sign-off of 20e3390 from an empty build
-folder*. The DRC leaves out the kit's density rules, which the configuration
-does not ask for: the block has no metal fill, and sign-off prints "density
-was not checked" (see the integration notes, Outline and pins).
-`signoff/pending` lists nothing, and no whole run has yet given a verdict
-that could add to it.
+**Status: release 1.6 (ECO 3) is the signed-off hand-off.** `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 9d5f843, from
+00:34 to 04:25 on 2026-12-29, gave SIGNOFF PASS bcfe_eco3 (32 checks
+passed; not applicable: levels, record), and its final checks (`make
+eco3-final-checks`) passed (run record *Sign-off of 9d5f843*). Its build
+folder held every stage as the `make signoff` of 20e3390 had built them
+from an empty folder on 2026-12-28, from the same stage inputs, so make
+redid none of them; no single run from an empty build folder has reached a
+verdict, since on this machine one takes about 10 h. The DRC leaves out the
+kit's density rules, which the configuration does not ask for: the block
+has no metal fill, and sign-off prints "density was not checked" (see the
+integration notes, Outline and pins). `signoff/pending` is empty.
 
 The hand-off is ECO 3's database, `build/bcfe_eco3/9_final.odb`, and its
 views in `build/bcfe_eco3/handoff/`, which `make signoff` builds and signs
@@ -198,26 +201,26 @@ report, a review or a failing test, written in its commit.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 101,932 cells in the synthesized netlist of release 1.6 (ECO 3's patched RTL), 99,207 of them logic, 14,947 registers; 101,660 in release 1.5's, 98,942 of them logic; 102,204 in release 1.4's, 102,053 in release 1.3's, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst`; 3bb9d2b release 1.6 (`runs/release-1.6.rst`) |
+| size | 128,000 cells planned (size check ceiling 192,000), corrected from a first estimate of 32,000 | 101,932 cells in the synthesized netlist of release 1.6 (ECO 3's patched RTL), 99,207 of them logic, 14,947 registers; 101,660 in release 1.5's, 98,942 of them logic; 102,204 in release 1.4's, 102,053 in release 1.3's, 99,330 of them logic, at an ABC delay target of 4.0 ns; 95,549 and 92,914 logic at the freeze; first synthesis 81,276 logic cells at 12 PEs and 90,281 at 16 | a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 69997fb `runs/release-1.1.rst`, 68c4434 `runs/closure-1.rst`; ff7f612 `runs/place-rtl-timing.rst`; a20e14b `runs/synth-sizing.rst`; 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`) |
 | `NUM_PE` | 12 or 16, nearer 32,000 cells | 12 | `runs/synth-sizing.rst` |
 | job rate | at most 3,509 cycles per 512 x 512 job | 3,101 at 12 PEs, 2,082 at 16 | bench `+test=workload`; `scripts/bench_num_pe.sh 16` |
-| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%), 60.45% after ECOs 1, 2 and 3 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 531f197 release 1.2 (`runs/release-1.2.rst`), the build that releases 1.3 and 1.4 start from |
+| outline | rectangle 1.6:1, 52% starting utilization; die at most 7,010,000 um2 | core 3319.20 x 2075.22 um frozen in the settings, die 7,005,643 um2; 56% placed, 60.4% final (limit 65%), 60.45% after ECOs 1, 2 and 3 | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 531f197 release 1.2 (`runs/release-1.2.rst`), the build that releases 1.3 and 1.4 start from |
 | placed setup (func, slow, ideal clocks) | no worse than -0.43 ns | +0.108 ns, TNS 0 (8 threads) | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 69997fb `runs/release-1.1.rst` |
 | global routing | no overflow | 0, setup -0.092 ns after the global-route repair; 422 with the SRAM output registers moved into the pin channels | 531f197 release 1.2 (`runs/release-1.2.rst`), the build that release 1.3 signed off; 48b4c8f `runs/closure-1.rst` |
-| detailed routing | no DRC marker | 0 routing markers, also after the reroutes of ECOs 1, 2 and 3; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
-| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99), setup +0.042 ns and hold +0.091 ns at worst, the same after ECOs 1, 2 and 3; -0.379 ns on release 1.0 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
+| detailed routing | no DRC marker | 0 routing markers, also after the reroutes of ECOs 1, 2 and 3; sign-off DRC passes with the main and the extra rules (every deck ended with 0 items; density rules not run), and LVS passes | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3 (`runs/release-1.3.rst`) |
+| setup and hold, routed | 0 at sign-off, every mode and corner | met in every mode and corner, shift included (slack 99 of 99), setup +0.042 ns and hold +0.091 ns at worst, the same after ECOs 1, 2 and 3; -0.379 ns on release 1.0 | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 86a8edc `runs/release-1.0.rst` |
 | clock port skew | sign-off's bound of 0.5 ns between each port register's clock arrival and the mean over all the clock's registers | passes in every mode and corner (clocks 55 of 55), releases 1.3 to 1.6; largest 0.454 ns at slow (`u_raw.stage1_data`) on the trial of the same ECO; `core_clk` 0.502 ns on 4 of 824 port registers (fails) on release 1.1 | 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 74b1e2f trial `runs/closure-4.rst`; 69997fb `runs/release-1.1.rst` |
-| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database, the same after ECOs 1, 2 and 3 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
-| antennas | none | 0 nets at sign-off | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist (release 1.6 with its chain list under the four names that ECOs 2 and 3 change) | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (releases 1.5 and 1.6 counting the RTL's assertion errors from the resets' release) | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
-| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes; 0.34% (3.68 mV) at 67.99 mW on release 1.5 and at 67.98 mW on release 1.6 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
+| hold buffers | under 10% of cell area | 2.66% (3,699 buffers, 60,385 um2) on the final database, the same after ECOs 1, 2 and 3 | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
+| antennas | none | 0 nets at sign-off | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| scan | 8 in, 8 out, at most 256 shift cycles, balanced within 2 | 64 chains of 233 to 234 flops, 2 lockup latches; `check_scan.py` and the shift simulation through every chain pass on the final netlist (release 1.6 with its chain list under the four names that ECOs 2 and 3 change) | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| four-state reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist (releases 1.5 and 1.6 counting the RTL's assertion errors from the resets' release) | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) |
+| static IR drop | 2% at 1.25 x workload power (1.6% locked) | 0.34% (3.68 mV, VSS) at the workload's 68.0 mW (sign-off's power figure, 67.985 mW); ir check passes; 0.34% (3.68 mV) at 67.99 mW on release 1.5 and at 67.98 mW on release 1.6 | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`); 69997fb `runs/release-1.1.rst` |
 | routing layers | signals Metal1 to Metal5 | no signal wire above Metal5 on the final database | 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`) (`scripts/check_targets.py`) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass (releases 1.5 and 1.6: lines 98.0%, branches 96.1%, mutants 96.7%, control mutants 90.0%); three survivors printed (25, 96, 107 on releases 1.4 to 1.6; 24, 96, 107 on release 1.3, the same three), each analysed in `runs/bench-mutants.rst`; ECO 1's new survivor 4 is caught by the patched `tap` test | 3bb9d2b release 1.6 (`runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
-| abstract views | the LEF and Liberty views time each interface as the block does | releases 1.6 and 1.5, on each corner's SPEF at its sign-off scale: every interface within 0.023 ns at both corners (release 1.6: `tap_in` setup -0.0223 ns at slow, 0.008 ns at most at fast), `tap_out` hold -0.0018 ns (1.6) and -0.0019 ns (1.5) at slow (check at 0.030 ns); release 1.4 (nominal SPEF) within 0.025 ns; +0.056 ns on release 1.3 | 3bb9d2b release 1.6 (`runs/release-1.6.rst`, `make eco3-final-checks`); 05eb4f1 release 1.5 (`runs/release-1.5.rst`, `make eco2-final-checks`); 8359dfb release 1.4 (`runs/eco-1.rst`), `make check-abstract` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass (releases 1.5 and 1.6: lines 98.0%, branches 96.1%, mutants 96.7%, control mutants 90.0%); three survivors printed (25, 96, 107 on releases 1.4 to 1.6; 24, 96, 107 on release 1.3, the same three), each analysed in `runs/bench-mutants.rst`; ECO 1's new survivor 4 is caught by the patched `tap` test | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`); a1398b5 release 1.5 (`runs/release-1.5.rst`); 8359dfb release 1.4 (`runs/eco-1.rst`); 5beb6c4 release 1.3, 531f197 release 1.2 (`runs/release-1.3.rst`, `runs/release-1.2.rst`), `runs/bench-mutants.rst` |
+| abstract views | the LEF and Liberty views time each interface as the block does | releases 1.6 and 1.5, on each corner's SPEF at its sign-off scale: every interface within 0.023 ns at both corners (release 1.6: `tap_in` setup -0.0223 ns at slow, 0.008 ns at most at fast), `tap_out` hold -0.0018 ns (1.6) and -0.0019 ns (1.5) at slow (check at 0.030 ns); release 1.4 (nominal SPEF) within 0.025 ns; +0.056 ns on release 1.3 | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`, `make eco3-final-checks`); 05eb4f1 release 1.5 (`runs/release-1.5.rst`, `make eco2-final-checks`); 8359dfb release 1.4 (`runs/eco-1.rst`), `make check-abstract` |
 | ECO 1 change | no unchanged cell moved, cells added and removed as the patch needs, rerouted nets bounded | 2 cells added (at most 2), 1 removed (at most 1), 0 moved, 6 nets rerouted (at most 12), fill aside | 8359dfb release 1.4 (`runs/eco-1.rst`), sign-off's `frozen` and `goals` |
 | ECO 2 change | no unchanged cell moved, cells added and removed as the patches need, rerouted nets bounded | 49 cells added (at most 49), 8 removed (at most 8), 1 moved and 1 resized (the name `band_parity`, now on PE 7's flop), 94 nets rerouted (at most 100), fill aside, in sign-off's terms, which go by instance name | a1398b5 release 1.5 (`runs/release-1.5.rst`), sign-off's `frozen` and `goals` |
-| ECO 3 change | no unchanged cell moved, cells added and removed as the patches need, rerouted nets bounded | 3 cells added (at most 3: the gate `eco3_bypass_slave_reset` and the late stages' two names), 2 removed (at most 2: the release stages' names), 0 moved, 0 resized, 13 nets rerouted (at most 15), fill aside, in sign-off's terms | 3bb9d2b release 1.6 (`runs/release-1.6.rst`), sign-off's `frozen` and `goals` |
+| ECO 3 change | no unchanged cell moved, cells added and removed as the patches need, rerouted nets bounded | 3 cells added (at most 3: the gate `eco3_bypass_slave_reset` and the late stages' two names), 2 removed (at most 2: the release stages' names), 0 moved, 0 resized, 13 nets rerouted (at most 15), fill aside, in sign-off's terms | 9d5f843 release 1.6 (`runs/signoff-9d5f843.rst`; 3bb9d2b `runs/release-1.6.rst`), sign-off's `frozen` and `goals` |
 
 The project's own checks (`scripts/`) stand beside the sign-off command for
 what it does not measure: `check_floorplan.py`, `check_targets.py`
